@@ -1,0 +1,18 @@
+// Clock gate wrapper around the library's integrated clock gating cell.
+module amu_clock_gate
+  import amu_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
