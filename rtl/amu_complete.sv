@@ -1,0 +1,182 @@
+// Completion arbiter over the partitions and the error sources, with the completion link register.
+module amu_complete
+  import amu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // PARTITION COMPLETIONS
+  input  logic [3:0]    part_valid,
+  output logic [3:0]    part_ready,
+  input  logic [31:0]   part_index,
+  input  logic [1023:0] part_data,
+  input  logic [63:0]   part_context,
+  input  logic [3:0]    part_poison,
+
+  // INGRESS ERRORS
+  input  logic          ingress_error_valid,
+  output logic          ingress_error_ready,
+  input  logic [2:0]    ingress_error_status,
+  input  logic [15:0]   ingress_error_context,
+
+  // EMPTY GROUP ERRORS
+  input  logic          expand_error_valid,
+  output logic          expand_error_ready,
+  input  logic [9:0]    expand_error_tag,
+  input  logic [15:0]   expand_error_context,
+
+  // COMPLETION LINK
+  output logic          cpl_valid,
+  output logic [287:0]  cpl_flit,
+  input  logic          cpl_credit,
+
+  // TAG FREE
+  output logic          free_valid,
+  output logic [9:0]    free_tag,
+
+  // EVENT COUNTS
+  output logic          count_completed,
+  output logic          count_malformed,
+  output logic          count_empty_group
+);
+
+  localparam int SOURCES = 6;
+  localparam int INGRESS_SOURCE = 4;
+  localparam int EXPAND_SOURCE = 5;
+
+  // GRANT REGISTER
+  // Every ready is a flip-flop output chosen one cycle ahead, because the partitions' ready
+  // inputs have only half a cycle on this side.
+  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] take;
+  logic               transfer;
+
+  assign request = {expand_error_valid, ingress_error_valid, part_valid};
+  assign take = request & grant;
+  assign transfer = take != '0;
+
+  assign part_ready = grant[3:0];
+  assign ingress_error_ready = grant[INGRESS_SOURCE];
+  assign expand_error_ready = grant[EXPAND_SOURCE];
+
+  // COMPLETION CREDITS
+  logic       credit_in;
+  logic [4:0] credit_count;
+  logic [4:0] credit_next;
+
+  assign credit_next = credit_count + 5'(credit_in) - 5'(transfer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= '0;
+    end else begin
+      credit_in <= cpl_credit;
+      credit_count <= credit_next;
+    end
+  end
+
+  // ROUND ROBIN
+  // A source taken in this cycle is asked again only when nobody else waits, which keeps one
+  // busy partition at one completion per cycle without starving the others.
+  logic [SOURCES-1:0] waiting;
+  logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] grant_next;
+  logic [2:0]         last_source;
+  logic [2:0]         next_source;
+  logic [2:0]         candidate;
+  logic               found;
+
+  assign waiting = request & ~take;
+  assign candidates = (waiting != '0) ? waiting : request;
+
+  always_comb begin
+    found = 1'b0;
+    next_source = last_source;
+    candidate = 3'd0;
+    for (int step = 1; step <= SOURCES; step++) begin
+      candidate = 3'((32'(last_source) + step) % SOURCES);
+      if (!found && candidates[candidate]) begin
+        found = 1'b1;
+        next_source = candidate;
+      end
+    end
+  end
+
+  assign grant_next = (found && credit_next != '0) ? SOURCES'(1) << next_source : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      last_source <= 3'(SOURCES - 1);
+    end else begin
+      grant <= grant_next;
+      if (grant_next != '0) begin
+        last_source <= next_source;
+      end
+    end
+  end
+
+  // SELECTED COMPLETION
+  logic [255:0] select_data;
+  logic [15:0]  select_context;
+  logic [2:0]   select_status;
+  logic         select_poison;
+  logic [9:0]   select_tag;
+  logic         select_frees;
+
+  always_comb begin
+    select_data = '0;
+    select_context = '0;
+    select_status = STATUS_DONE;
+    select_poison = 1'b0;
+    select_tag = '0;
+    select_frees = 1'b0;
+    for (int part = 0; part < PARTITIONS; part++) begin
+      if (take[part]) begin
+        select_data = part_data[256 * part +: 256];
+        select_context = part_context[16 * part +: 16];
+        select_poison = part_poison[part];
+        select_tag = {2'(part), part_index[8 * part +: 8]};
+        select_frees = 1'b1;
+      end
+    end
+    if (take[INGRESS_SOURCE]) begin
+      select_context = ingress_error_context;
+      select_status = ingress_error_status;
+    end
+    if (take[EXPAND_SOURCE]) begin
+      select_context = expand_error_context;
+      select_status = STATUS_EMPTY;
+      select_tag = expand_error_tag;
+      select_frees = 1'b1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // The tag is freed in the cycle its completion is on the link.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      free_valid <= 1'b0;
+      count_completed <= 1'b0;
+      count_malformed <= 1'b0;
+      count_empty_group <= 1'b0;
+    end else begin
+      cpl_valid <= transfer;
+      free_valid <= select_frees;
+      count_completed <= take[3:0] != '0;
+      count_malformed <= take[INGRESS_SOURCE];
+      count_empty_group <= take[EXPAND_SOURCE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      cpl_flit <= {12'b0, select_poison, select_status, select_context, select_data};
+      free_tag <= select_tag;
+    end
+  end
+
+endmodule

@@ -1,0 +1,390 @@
+// Group expander that turns each allocated atomic into one member request per valid group entry.
+module amu_expand
+  import amu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          generation,
+
+  // ALLOCATION FROM HAZARD TABLE
+  input  logic          alloc_valid,
+  output logic          alloc_ready,
+  input  logic [9:0]    alloc_tag,
+  input  logic [1:0]    alloc_opcode,
+  input  logic [2:0]    alloc_format,
+  input  logic [7:0]    alloc_group,
+  input  logic [42:0]   alloc_address,
+  input  logic [15:0]   alloc_context,
+
+  // OPERAND FROM INGRESS
+  input  logic          operand_valid,
+  output logic          operand_ready,
+  input  logic [255:0]  operand_data,
+
+  // MEMBER REQUEST LINK
+  output logic          mreq_valid,
+  output logic [319:0]  mreq_flit,
+  input  logic          mreq_credit,
+
+  // OPEN TO PARTITIONS
+  output logic [3:0]    open_valid,
+  output logic [7:0]    open_index,
+  output logic [1:0]    open_opcode,
+  output logic [2:0]    open_format,
+  output logic [4:0]    open_count,
+  output logic [15:0]   open_context,
+
+  // EMPTY GROUP ERROR
+  output logic          error_valid,
+  input  logic          error_ready,
+  output logic [9:0]    error_tag,
+  output logic [15:0]   error_context,
+
+  // GROUP TABLE ACCESS
+  input  logic          table_request,
+  input  logic          table_write,
+  input  logic [9:0]    table_address,
+  input  logic [63:0]   table_write_data,
+  output logic          table_done,
+  output logic [63:0]   table_read_data
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int OPERAND_DEPTH = 2;
+
+  // ATOMIC QUEUE
+  logic [9:0]  queue_tag [QUEUE_DEPTH];
+  logic [1:0]  queue_opcode [QUEUE_DEPTH];
+  logic [2:0]  queue_format [QUEUE_DEPTH];
+  logic [7:0]  queue_group [QUEUE_DEPTH];
+  logic [42:0] queue_address [QUEUE_DEPTH];
+  logic [15:0] queue_context [QUEUE_DEPTH];
+  logic [1:0]  queue_write_pointer;
+  logic [1:0]  queue_read_pointer;
+  logic [2:0]  queue_count;
+  logic        queue_pop;
+
+  assign alloc_ready = queue_count != 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      queue_tag[queue_write_pointer] <= alloc_tag;
+      queue_opcode[queue_write_pointer] <= alloc_opcode;
+      queue_format[queue_write_pointer] <= alloc_format;
+      queue_group[queue_write_pointer] <= alloc_group;
+      queue_address[queue_write_pointer] <= alloc_address;
+      queue_context[queue_write_pointer] <= alloc_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (alloc_valid) begin
+        queue_write_pointer <= queue_write_pointer + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= queue_read_pointer + 1'b1;
+      end
+      queue_count <= queue_count + 3'(alloc_valid) - 3'(queue_pop);
+    end
+  end
+
+  // OPERAND QUEUE
+  // Operands arrive in the order of their atomics, malformed ones already removed.
+  logic [255:0] operand_entry [OPERAND_DEPTH];
+  logic         operand_write_pointer;
+  logic         operand_read_pointer;
+  logic [1:0]   operand_count;
+  logic         operand_push;
+  logic         operand_pop;
+
+  assign operand_ready = operand_count != 2'(OPERAND_DEPTH);
+  assign operand_push = operand_valid && operand_ready;
+
+  always_ff @(posedge clk) begin
+    if (operand_push) begin
+      operand_entry[operand_write_pointer] <= operand_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_write_pointer <= 1'b0;
+      operand_read_pointer <= 1'b0;
+      operand_count <= '0;
+    end else begin
+      if (operand_push) begin
+        operand_write_pointer <= !operand_write_pointer;
+      end
+      if (operand_pop) begin
+        operand_read_pointer <= !operand_read_pointer;
+      end
+      operand_count <= operand_count + 2'(operand_push) - 2'(operand_pop);
+    end
+  end
+
+  // ROW FETCH
+  // The next atomic's row is read while the current one sends its members.
+  logic         fetch;
+  logic         row_pending;
+  logic         row_ready;
+  logic [255:0] next_row;
+  logic [15:0]  next_members;
+  logic [4:0]   next_count;
+  logic [255:0] group_read_row;
+  logic [15:0]  read_members;
+  logic [4:0]   read_count;
+  logic         next_load;
+  logic         next_drop;
+
+  assign fetch = rst_n && queue_count != '0 && !row_pending && !row_ready;
+
+  for (genvar entry = 0; entry < MEMBERS; entry++) begin : g_members
+    assign read_members[entry] = group_read_row[16 * entry + 15];
+  end
+
+  always_comb begin
+    read_count = '0;
+    for (int entry = 0; entry < MEMBERS; entry++) begin
+      read_count = read_count + 5'(read_members[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_pending <= 1'b0;
+      row_ready <= 1'b0;
+    end else begin
+      row_pending <= fetch;
+      row_ready <= row_pending || (row_ready && !next_load && !next_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_pending) begin
+      next_row <= group_read_row;
+      next_members <= read_members;
+      next_count <= read_count;
+    end
+  end
+
+  // GROUP TABLE MACROS
+  // A ring access takes a cycle without an expander read and sees one macro only.
+  logic        table_grant;
+  logic        table_pending;
+  logic [1:0]  table_word;
+  logic        group_enable [4];
+  logic        group_write [4];
+  logic [7:0]  group_address;
+  logic [63:0] group_read_data [4];
+
+  assign table_grant = rst_n && table_request && !fetch && !table_pending && !table_done;
+  assign group_address = fetch ? queue_group[queue_read_pointer] : table_address[9:2];
+
+  for (genvar macro = 0; macro < 4; macro++) begin : g_group
+    assign group_write[macro] = table_grant && table_write && table_address[1:0] == 2'(macro);
+    assign group_enable[macro] = fetch || (table_grant && table_address[1:0] == 2'(macro));
+    assign group_read_row[64 * macro +: 64] = group_read_data[macro];
+  end
+
+  amu_sram_256x64 u_group0 (
+    .clk(clk),
+    .enable(group_enable[0]),
+    .write(group_write[0]),
+    .address(group_address),
+    .write_data(table_write_data),
+    .read_data(group_read_data[0])
+  );
+
+  amu_sram_256x64 u_group1 (
+    .clk(clk),
+    .enable(group_enable[1]),
+    .write(group_write[1]),
+    .address(group_address),
+    .write_data(table_write_data),
+    .read_data(group_read_data[1])
+  );
+
+  amu_sram_256x64 u_group2 (
+    .clk(clk),
+    .enable(group_enable[2]),
+    .write(group_write[2]),
+    .address(group_address),
+    .write_data(table_write_data),
+    .read_data(group_read_data[2])
+  );
+
+  amu_sram_256x64 u_group3 (
+    .clk(clk),
+    .enable(group_enable[3]),
+    .write(group_write[3]),
+    .address(group_address),
+    .write_data(table_write_data),
+    .read_data(group_read_data[3])
+  );
+
+  // RING ACCESS RESULT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_pending <= 1'b0;
+      table_done <= 1'b0;
+    end else begin
+      table_pending <= table_grant;
+      table_done <= table_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_grant) begin
+      table_word <= table_address[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_pending) begin
+      table_read_data <= group_read_data[table_word];
+    end
+  end
+
+  // CURRENT ATOMIC
+  logic         current_valid;
+  logic [15:0]  current_members;  // entries still to send
+  logic [255:0] current_row;
+  logic [9:0]   current_tag;
+  logic [1:0]   current_opcode;
+  logic [2:0]   current_format;
+  logic [42:0]  current_address;
+  logic [255:0] current_operand;
+
+  // MEMBER CREDITS
+  logic       credit_in;
+  logic [4:0] credit_count;
+  logic       send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= '0;
+    end else begin
+      credit_in <= mreq_credit;
+      credit_count <= credit_count + 5'(credit_in) - 5'(send);
+    end
+  end
+
+  // MEMBER SELECT
+  logic [3:0]  member;
+  logic [15:0] member_bit;
+  logic [15:0] remaining;
+  logic        last_member;
+  logic [3:0]  member_port;
+  logic [10:0] member_offset;
+  logic [42:0] member_address;
+
+  always_comb begin
+    member = 4'd0;
+    for (int entry = MEMBERS - 1; entry >= 0; entry--) begin
+      if (current_members[entry]) begin
+        member = 4'(entry);
+      end
+    end
+  end
+
+  assign member_bit = 16'b1 << member;
+  assign remaining = current_members & ~member_bit;
+  assign last_member = remaining == '0;
+  assign member_port = current_row[16 * member + 11 +: 4];
+  assign member_offset = current_row[16 * member +: 11];
+  assign member_address = current_address + {32'b0, member_offset};
+  assign send = current_valid && credit_count != '0;
+
+  // NEXT ATOMIC
+  logic free_slot;
+
+  assign free_slot = !current_valid || (send && last_member);
+  assign next_load = row_ready && next_count != '0 && operand_count != '0 && free_slot;
+  assign next_drop = row_ready && next_count == '0 && operand_count != '0 && !error_valid;
+  assign queue_pop = next_load || next_drop;
+  assign operand_pop = queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else if (next_load) begin
+      current_valid <= 1'b1;
+    end else if (send && last_member) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      current_members <= next_members;
+      current_row <= next_row;
+      current_tag <= queue_tag[queue_read_pointer];
+      current_opcode <= queue_opcode[queue_read_pointer];
+      current_format <= queue_format[queue_read_pointer];
+      current_address <= queue_address[queue_read_pointer];
+      current_operand <= operand_entry[operand_read_pointer];
+    end else if (send) begin
+      current_members <= remaining;
+    end
+  end
+
+  // MEMBER REQUEST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mreq_valid <= 1'b0;
+    end else begin
+      mreq_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      mreq_flit <= {1'b0, member_address, member_port, current_format, current_opcode, generation, current_tag, current_operand};
+    end
+  end
+
+  // OPEN REGISTER
+  // The open leaves at the edge that loads the atomic, one edge before its first member request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= '0;
+    end else begin
+      open_valid <= next_load ? 4'b0001 << queue_tag[queue_read_pointer][9:8] : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      open_index <= queue_tag[queue_read_pointer][7:0];
+      open_opcode <= queue_opcode[queue_read_pointer];
+      open_format <= queue_format[queue_read_pointer];
+      open_count <= next_count;
+      open_context <= queue_context[queue_read_pointer];
+    end
+  end
+
+  // EMPTY GROUP ERROR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else if (next_drop) begin
+      error_valid <= 1'b1;
+    end else if (error_ready) begin
+      error_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_drop) begin
+      error_tag <= queue_tag[queue_read_pointer];
+      error_context <= queue_context[queue_read_pointer];
+    end
+  end
+
+endmodule
