@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# SHIFT SETTING
+# Shift mode moves the chains: scan enable is high throughout.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode holds every clock gate open while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories ship a typical view only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
+
+# DRIVERS AND LOADS
+set data_inputs [get_ports {req_* mreq_* rsp0_* rsp1_* rsp2_* rsp3_* cpl_* ring_* scan_* test_mode rst_*} -filter "direction == input"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+set_load 8 [get_ports {cpl_valid cpl_flit[*]}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival clk_ring]
+
+# Functional ports, held at 40% of the shift period
+set core_inputs [get_ports {req_valid req_flit[*] cpl_credit mreq_credit rsp0_valid rsp0_flit[*] rsp1_valid rsp1_flit[*] rsp2_valid rsp2_flit[*] rsp3_valid rsp3_flit[*]}]
+set core_outputs [get_ports {req_credit cpl_valid cpl_flit[*] mreq_valid mreq_flit[*] rsp0_credit rsp1_credit rsp2_credit rsp3_credit}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_in_valid ring_in_flit[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_flit[*]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_flit[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit[*]}]
+
+# Scan chains, 40% of the shift period; chains 0 to 15 on the core clock, chain 16 on the ring clock
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
+
+# RESETS
+# Both reset pins are asynchronous and reach only the clear pins of their own three-stage synchronizers.
+# The bound of one core period keeps assertion prompt; release is retimed by the synchronizer, so no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 1176
+# Release is retimed by the synchronizer, so the pin has no hold requirement.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# CLOCK CROSSINGS
+# Core to ring: handshake toggles into three-stage synchronizers, held response words and the core reset into
+# the ring half of the handshake. One core period bounds the skew between a held word and its toggle.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 1176
+# The clocks are asynchronous, so hold between them has no meaning; the synchronizers absorb any arrival.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Ring to core: command toggle into its synchronizer, held command words and the ring reset into the core
+# half of the handshake. One core period bounds the skew between a held word and its toggle.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 1176
+# The clocks are asynchronous, so hold between them has no meaning; the synchronizers absorb any arrival.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

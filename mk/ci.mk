@@ -1,0 +1,65 @@
+# SIGN-OFF SHORTCUTS
+LEVEL ?= amu_collect
+EARLY_INPUT_amu_collect := $(BUILD)/amu_collect/flow/placed.def
+EARLY_INPUT_amu := $(BUILD)/amu/synth/amu.v
+
+.PHONY: early
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL))
+
+.PHONY: signoff-quick
+signoff-quick:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+
+# OWN CHECKS
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan $(LEVEL)
+
+.PHONY: check-withdrawn
+check-withdrawn:
+	python3 scripts/check_withdrawn
+
+# The check must reject a netlist that instances macros outside the allow list. The netlist is made from
+# the installed platform's macro list and goes through a pipe, so no file holds the withdrawn name.
+.PHONY: check-withdrawn-fault
+check-withdrawn-fault:
+	if python3 tests/faults/withdrawn_netlist.py | python3 scripts/check_withdrawn -; then \
+	  echo "check-withdrawn-fault: the check passed a netlist with withdrawn macros"; \
+	  exit 1; \
+	fi
+	echo "check-withdrawn-fault: the check rejected the planted netlist, as it must"
+
+# CI
+CI_STEPS := \
+  signoff-quick@amu \
+  signoff-quick@amu_collect \
+  place@amu_collect \
+  eqcheck@amu_collect \
+  synth@amu \
+  early@amu_collect \
+  early@amu \
+  check-floorplan@amu_collect \
+  check-withdrawn@all \
+  check-withdrawn-fault@all
+
+.PHONY: test
+test:
+	mkdir -p $(BUILD)/ci
+	passed=0; failed=0; summary=""; \
+	for step in $(CI_STEPS); do \
+	  target=$${step%@*}; \
+	  level=$${step#*@}; \
+	  log=$(BUILD)/ci/$$target-$$level.log; \
+	  echo "=== $$target $$level"; \
+	  if $(MAKE) --no-print-directory $$target LEVEL=$$level THREADS=$(THREADS) 2>&1 | tee $$log; then \
+	    passed=$$((passed + 1)); summary="$$summary\nPASS  $$target $$level"; \
+	  else \
+	    failed=$$((failed + 1)); summary="$$summary\nFAIL  $$target $$level  (log $$log)"; \
+	  fi; \
+	done; \
+	echo; \
+	echo "=== SUMMARY"; \
+	echo -e "$$summary" | tail -n +2; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
