@@ -61,11 +61,13 @@ module amu_complete
   assign expand_error_ready = grant[EXPAND_SOURCE];
 
   // COMPLETION CREDITS
-  logic       credit_in;
-  logic [4:0] credit_count;
-  logic [4:0] credit_next;
+  localparam int CREDIT_WIDTH = $clog2(CREDIT_LIMIT + 1);
 
-  assign credit_next = credit_count + 5'(credit_in) - 5'(transfer);
+  logic       credit_in;
+  logic [CREDIT_WIDTH-1:0] credit_count;
+  logic [CREDIT_WIDTH-1:0] credit_next;
+
+  assign credit_next = credit_count + CREDIT_WIDTH'(credit_in) - CREDIT_WIDTH'(transfer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,7 +176,11 @@ module amu_complete
 
   always_ff @(posedge clk) begin
     if (transfer) begin
-      cpl_flit <= {12'b0, select_poison, select_status, select_context, select_data};
+      cpl_flit[255:0] <= select_data;
+      cpl_flit[CPL_CONTEXT_LSB +: 16] <= select_context;
+      cpl_flit[CPL_STATUS_LSB +: 3] <= select_status;
+      cpl_flit[CPL_POISON_BIT] <= select_poison;
+      cpl_flit[287:276] <= '0;
       free_tag <= select_tag;
     end
   end

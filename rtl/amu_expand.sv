@@ -261,8 +261,10 @@ module amu_expand
   logic [255:0] current_operand;
 
   // MEMBER CREDITS
+  localparam int CREDIT_WIDTH = $clog2(CREDIT_LIMIT + 1);
+
   logic       credit_in;
-  logic [4:0] credit_count;
+  logic [CREDIT_WIDTH-1:0] credit_count;
   logic       send;
 
   always_ff @(posedge clk) begin
@@ -271,7 +273,7 @@ module amu_expand
       credit_count <= '0;
     end else begin
       credit_in <= mreq_credit;
-      credit_count <= credit_count + 5'(credit_in) - 5'(send);
+      credit_count <= credit_count + CREDIT_WIDTH'(credit_in) - CREDIT_WIDTH'(send);
     end
   end
 
@@ -345,7 +347,14 @@ module amu_expand
 
   always_ff @(posedge clk) begin
     if (send) begin
-      mreq_flit <= {1'b0, member_address, member_port, current_format, current_opcode, generation, current_tag, current_operand};
+      mreq_flit[255:0] <= current_operand;
+      mreq_flit[MREQ_TAG_LSB +: TAG_WIDTH] <= current_tag;
+      mreq_flit[MREQ_GEN_BIT] <= generation;
+      mreq_flit[MREQ_OPCODE_LSB +: 2] <= current_opcode;
+      mreq_flit[MREQ_FORMAT_LSB +: 3] <= current_format;
+      mreq_flit[MREQ_PORT_LSB +: 4] <= member_port;
+      mreq_flit[MREQ_ADDRESS_LSB +: 43] <= member_address;
+      mreq_flit[319] <= 1'b0;
     end
   end
 

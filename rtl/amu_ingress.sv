@@ -64,16 +64,16 @@ module amu_ingress
   logic [7:0]  set_index;
   logic [2:0]  status;
 
-  assign line = flit[79:38];
+  assign line = flit[HDR_ADDRESS_LSB + 6 +: 42];
 
   assign set_index = line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32] ^ {6'b0, line[41:40]};
 
   always_comb begin
-    if (flit[3:0] > {2'b0, OP_FIRST[1:0]}) begin
+    if (flit[HDR_OPCODE_LSB +: 4] > OP_FIRST) begin
       status = STATUS_OPCODE;
-    end else if (flit[19:16] != 4'd0) begin
+    end else if (flit[HDR_GROUP_LSB + 8 +: 4] != 4'd0) begin
       status = STATUS_GROUP;
-    end else if (flit[36:32] != 5'd0) begin
+    end else if (flit[HDR_ADDRESS_LSB +: 5] != 5'd0) begin
       status = STATUS_ALIGN;
     end else begin
       status = STATUS_DONE;
@@ -152,15 +152,15 @@ module amu_ingress
   assign pop = (header_valid && header_ready) || (error_valid && error_ready) || (operand_valid && operand_ready) || drop_pop;
 
   assign header_set = entry_set[read_pointer];
-  assign header_line_tag = head_flit[79:46];
-  assign header_opcode = head_flit[1:0];
-  assign header_format = head_flit[6:4];
-  assign header_group = head_flit[15:8];
-  assign header_address = head_flit[79:37];
-  assign header_context = head_flit[95:80];
+  assign header_line_tag = head_flit[HDR_ADDRESS_LSB + 14 +: 34];
+  assign header_opcode = head_flit[HDR_OPCODE_LSB +: 2];
+  assign header_format = head_flit[HDR_FORMAT_LSB +: 3];
+  assign header_group = head_flit[HDR_GROUP_LSB +: 8];
+  assign header_address = head_flit[HDR_ADDRESS_LSB + 5 +: 43];
+  assign header_context = head_flit[HDR_CONTEXT_LSB +: 16];
   assign operand_data = head_flit;
   assign error_status = head_status;
-  assign error_context = head_flit[95:80];
+  assign error_context = head_flit[HDR_CONTEXT_LSB +: 16];
 
   // CREDIT RETURN
   amu_credit_return #(
