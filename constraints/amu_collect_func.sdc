@@ -20,8 +20,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # DRIVERS AND LOADS
-set data_inputs [get_ports {rst_core_n rsp_* open_* cpl_* cfg_* scan_* test_mode} -filter "direction == input"]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set driven_inputs [get_ports {clk_core rst_core_n rsp_* open_* cpl_* cfg_* scan_* test_mode} -filter "direction == input"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

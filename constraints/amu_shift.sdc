@@ -27,8 +27,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
 # DRIVERS AND LOADS
-set data_inputs [get_ports {req_* mreq_* rsp0_* rsp1_* rsp2_* rsp3_* cpl_* ring_* scan_* test_mode rst_*} -filter "direction == input"]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set driven_inputs [get_ports {clk_* rst_* req_* mreq_* rsp0_* rsp1_* rsp2_* rsp3_* cpl_* ring_* scan_* test_mode} -filter "direction == input"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 4 [all_outputs]
 set_load 8 [get_ports {cpl_valid cpl_flit[*]}]
 

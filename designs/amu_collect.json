@@ -2,10 +2,18 @@
   "top": "amu_collect",
   "files": [
     "rtl/amu_pkg.sv",
-    "rtl/amu_clock_gate.sv",
-    "rtl/amu_sram_256x64.sv",
+    "rtl/amu_ecc_pkg.sv",
+    "rtl/amu_collect.sv",
+    "rtl/amu_collect_combine.sv",
+    "rtl/amu_collect_completion.sv",
+    "rtl/amu_collect_context.sv",
+    "rtl/amu_collect_formats.sv",
+    "rtl/amu_collect_write_buffer.sv",
+    "rtl/amu_ecc_correct.sv",
+    "rtl/amu_ecc_encode.sv",
+    "rtl/amu_lane_select.sv",
     "rtl/amu_sram_256x32.sv",
-    "rtl/amu_collect.sv"
+    "rtl/amu_sram_256x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,19 +31,20 @@
   "bench": {
     "top": "amu_tb",
     "files": [
-      "rtl/amu_pkg.sv",
-      "rtl/amu_reset_sync.sv",
-      "rtl/amu_sync_bit.sv",
-      "rtl/amu_credit_return.sv",
-      "rtl/amu_sram_256x34.sv",
-      "rtl/amu_ingress.sv",
-      "rtl/amu_hazard.sv",
-      "rtl/amu_expand.sv",
+      "rtl/amu_clock_gate.sv",
       "rtl/amu_complete.sv",
-      "rtl/amu_xbar_link.sv",
-      "rtl/amu_xbar.sv",
-      "rtl/amu_ring.sv",
       "rtl/amu_config.sv",
+      "rtl/amu_credit_return.sv",
+      "rtl/amu_expand.sv",
+      "rtl/amu_hazard.sv",
+      "rtl/amu_ingress.sv",
+      "rtl/amu_reset_sync.sv",
+      "rtl/amu_ring.sv",
+      "rtl/amu_ring_core.sv",
+      "rtl/amu_sram_256x34.sv",
+      "rtl/amu_sync_bit.sv",
+      "rtl/amu_xbar.sv",
+      "rtl/amu_xbar_link.sv",
       "rtl/amu.sv",
       "tb/amu_bench_pkg.sv",
       "tb/amu_model_pkg.sv",

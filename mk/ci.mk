@@ -20,6 +20,18 @@ check-floorplan:
 check-withdrawn:
 	python3 scripts/check_withdrawn
 
+# The check must reject a placed design whose macros are turned away from their logic and whose pins
+# are all on the south edge.
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	mkdir -p $(BUILD)/faults
+	python3 tests/faults/floorplan_bad_def.py $(BUILD)/$(LEVEL)/flow/placed.def $(BUILD)/faults/$(LEVEL)_placed.def
+	if python3 scripts/check_floorplan $(LEVEL) --def $(BUILD)/faults/$(LEVEL)_placed.def; then \
+	  echo "check-floorplan-fault: the check passed a damaged floorplan"; \
+	  exit 1; \
+	fi
+	echo "check-floorplan-fault: the check rejected the damaged floorplan, as it must"
+
 # The check must reject a netlist that instances macros outside the allow list. The netlist is made from
 # the installed platform's macro list and goes through a pipe, so no file holds the withdrawn name.
 .PHONY: check-withdrawn-fault
@@ -40,6 +52,7 @@ CI_STEPS := \
   early@amu_collect \
   early@amu \
   check-floorplan@amu_collect \
+  check-floorplan-fault@amu_collect \
   check-withdrawn@all \
   check-withdrawn-fault@all
 

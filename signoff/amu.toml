@@ -47,22 +47,17 @@ lib = { slow = "build/amu_collect/views/amu_collect_slow.lib", typical = "build/
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-reason = "asynchronous reset pins, each into three-stage synchronizers in both clock domains"
+reason = "asynchronous reset pins; each enters a three-stage reset synchronizer in both clock domains"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.*toggle*"]
-reason = "ring handshake toggles, each into a three-stage synchronizer in the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.*rst_n*"]
-reason = "each domain's synchronous reset, synchronized into the other domain for its half of the handshake"
+from = ["u_ring.request_toggle", "u_ring.u_core.acknowledge_toggle", "u_ingress.u_credit.started"]
+reason = "ring handshake toggles in both directions and the core's ingress-started level, each into a three-stage bit synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.command_*", "u_ring.response_*"]
-reason = "command and response words are held from before their toggle until the far side has captured them"
+from = ["u_ring.hold_code", "u_ring.hold_address", "u_ring.hold_data", "u_ring.u_core.answer_status", "u_ring.u_core.answer_data"]
+reason = "command and answer words are held from before their toggle flips until the far side has captured them"
 
 # SCAN
 [[inserted]]
