@@ -84,38 +84,27 @@ module amu_complete
   // busy partition at one completion per cycle without starving the others.
   logic [SOURCES-1:0] waiting;
   logic [SOURCES-1:0] candidates;
+  logic [SOURCES-1:0] after_last;  // sources above the last one granted
+  logic [SOURCES-1:0] preferred;
+  logic [SOURCES-1:0] ordered;
+  logic [SOURCES-1:0] pick;
   logic [SOURCES-1:0] grant_next;
-  logic [2:0]         last_source;
-  logic [2:0]         next_source;
-  logic [2:0]         candidate;
-  logic               found;
 
   assign waiting = request & ~take;
   assign candidates = (waiting != '0) ? waiting : request;
-
-  always_comb begin
-    found = 1'b0;
-    next_source = last_source;
-    candidate = 3'd0;
-    for (int step = 1; step <= SOURCES; step++) begin
-      candidate = 3'((32'(last_source) + step) % SOURCES);
-      if (!found && candidates[candidate]) begin
-        found = 1'b1;
-        next_source = candidate;
-      end
-    end
-  end
-
-  assign grant_next = (found && credit_next != '0) ? SOURCES'(1) << next_source : '0;
+  assign preferred = candidates & after_last;
+  assign ordered = (preferred != '0) ? preferred : candidates;
+  assign pick = ordered & ~(ordered - 1'b1);
+  assign grant_next = (credit_next != '0) ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
-      last_source <= 3'(SOURCES - 1);
+      after_last <= '0;
     end else begin
       grant <= grant_next;
       if (grant_next != '0) begin
-        last_source <= next_source;
+        after_last <= ~((grant_next << 1) - 1'b1);
       end
     end
   end

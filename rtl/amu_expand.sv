@@ -134,6 +134,7 @@ module amu_expand
   logic         row_ready;
   logic [255:0] next_row;
   logic [15:0]  next_members;
+  logic [15:0]  next_pick;
   logic [4:0]   next_count;
   logic [255:0] group_read_row;
   logic [15:0]  read_members;
@@ -168,6 +169,7 @@ module amu_expand
     if (row_pending) begin
       next_row <= group_read_row;
       next_members <= read_members;
+      next_pick <= read_members & ~(read_members - 1'b1);
       next_count <= read_count;
     end
   end
@@ -257,7 +259,8 @@ module amu_expand
   logic [9:0]   current_tag;
   logic [1:0]   current_opcode;
   logic [2:0]   current_format;
-  logic [42:0]  current_address;
+  logic [10:0]  current_address_low;
+  logic [31:0]  current_address_high;
   logic [255:0] current_operand;
 
   // MEMBER CREDITS
@@ -278,29 +281,34 @@ module amu_expand
   end
 
   // MEMBER SELECT
-  logic [3:0]  member;
-  logic [15:0] member_bit;
+  // The member to send is held one-hot, and the one after it is found while this one leaves.
+  logic [15:0] current_pick;
   logic [15:0] remaining;
+  logic [15:0] following_pick;
   logic        last_member;
   logic [3:0]  member_port;
   logic [10:0] member_offset;
+  logic [11:0] member_low_sum;
+  logic [31:0] current_address_carry;
   logic [42:0] member_address;
 
+  assign remaining = current_members & ~current_pick;
+  assign last_member = remaining == '0;
+  assign following_pick = remaining & ~(remaining - 1'b1);
+
   always_comb begin
-    member = 4'd0;
-    for (int entry = MEMBERS - 1; entry >= 0; entry--) begin
-      if (current_members[entry]) begin
-        member = 4'(entry);
-      end
+    member_port = '0;
+    member_offset = '0;
+    for (int entry = 0; entry < MEMBERS; entry++) begin
+      member_port = member_port | ({4{current_pick[entry]}} & current_row[16 * entry + 11 +: 4]);
+      member_offset = member_offset | ({11{current_pick[entry]}} & current_row[16 * entry +: 11]);
     end
   end
 
-  assign member_bit = 16'b1 << member;
-  assign remaining = current_members & ~member_bit;
-  assign last_member = remaining == '0;
-  assign member_port = current_row[16 * member + 11 +: 4];
-  assign member_offset = current_row[16 * member +: 11];
-  assign member_address = current_address + {32'b0, member_offset};
+  // The high part is incremented beside the 11-bit add, which then only selects it.
+  assign current_address_carry = current_address_high + 1'b1;
+  assign member_low_sum = {1'b0, current_address_low} + {1'b0, member_offset};
+  assign member_address = {member_low_sum[11] ? current_address_carry : current_address_high, member_low_sum[10:0]};
   assign send = current_valid && credit_count != '0;
 
   // NEXT ATOMIC
@@ -325,14 +333,17 @@ module amu_expand
   always_ff @(posedge clk) begin
     if (next_load) begin
       current_members <= next_members;
+      current_pick <= next_pick;
       current_row <= next_row;
       current_tag <= queue_tag[queue_read_pointer];
       current_opcode <= queue_opcode[queue_read_pointer];
       current_format <= queue_format[queue_read_pointer];
-      current_address <= queue_address[queue_read_pointer];
+      current_address_low <= queue_address[queue_read_pointer][10:0];
+      current_address_high <= queue_address[queue_read_pointer][42:11];
       current_operand <= operand_entry[operand_read_pointer];
     end else if (send) begin
       current_members <= remaining;
+      current_pick <= following_pick;
     end
   end
 

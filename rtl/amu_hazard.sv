@@ -187,8 +187,13 @@ module amu_hazard
   // register stands in for that way.
   logic [3:0] match;
   logic       insert_pending;
+  logic [3:0] insert_mask;
 
   assign insert_pending = decision_alloc && decision_set == lookup_set;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_insert_mask
+    assign insert_mask[way] = insert_pending && decision_way == 2'(way);
+  end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -224,7 +229,7 @@ module amu_hazard
       compare_line_tag <= lookup_line_tag;
       compare_payload <= lookup_payload;
       compare_match <= match;
-      compare_busy <= valid_bits[lookup_set] & ~free_mask_lookup;
+      compare_busy <= (valid_bits[lookup_set] | insert_mask) & ~free_mask_lookup;
     end else begin
       compare_busy <= compare_busy & ~free_mask_compare;
     end
@@ -258,13 +263,15 @@ module amu_hazard
   end
 
   // VALID UPDATE
+  // The bit is set from the decision register one edge after the decision, which keeps the
+  // decoder off the decision loop; the lookup in flight takes that bit from the bypass instead.
   // An allocation only takes a clear bit and a free only clears a set one, so the two never meet.
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
       for (int way = 0; way < WAYS; way++) begin
         if (!rst_n) begin
           valid_bits[set][way] <= 1'b0;
-        end else if (allocate && compare_set == 8'(set) && chosen_way == 2'(way)) begin
+        end else if (decision_alloc && decision_set == 8'(set) && decision_way == 2'(way)) begin
           valid_bits[set][way] <= 1'b1;
         end else if (free_valid && free_set == 8'(set) && free_way == 2'(way)) begin
           valid_bits[set][way] <= 1'b0;
