@@ -2,7 +2,7 @@
 package amu_pkg;
 
   // SIZING
-  localparam int TAGS_PER_BANK = 256;
+  localparam int TAGS_PER_BANK = 128;
   localparam int PARTITIONS = 4;
   localparam int INDEX_WIDTH = 8;
   localparam int TAG_WIDTH = 10;
