@@ -1,0 +1,108 @@
+# LEVEL AND FOLDERS
+LEVEL ?= amu_collect
+FLOW_THREADS := 8
+LEVEL_BUILD = $(abspath $(BUILD))/$(LEVEL)
+SYNTH_DIR = $(LEVEL_BUILD)/synth
+FLOW_DIR = $(LEVEL_BUILD)/flow
+KIT = $(abspath $(BUILD))/platform/asap7
+KIT_LIBS = $(KIT)/lib/NLDM
+STAMP = tools/stamp.sh
+
+# TOOLS
+SYNTHESIS = gatesyn
+ROUTER = /usr/local/bin/laypnr
+EQUIVALENCE = eqcheck
+
+# RTL AND CONSTRAINTS
+RTL_FILES ?= rtl/amu_pkg.sv $(filter-out rtl/amu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_func.sdc) $(LEVEL_BUILD)/minimal_func.sdc)
+SHIFT_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_shift.sdc) $(LEVEL_BUILD)/minimal_shift.sdc)
+
+# SLOW CORNER LIBRARIES
+VT_TAGS := L R SL
+VT_NAMES := LVT RVT SLVT
+SLOW_CELL_LIBS = $(foreach vt,$(VT_NAMES),\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x34.lib $(KIT_LIBS)/fakeram7_256x32.lib
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The partition's slow view joins the top once the partition has been placed
+PARTITION_VIEW = $(abspath $(BUILD))/amu_collect/views/amu_collect_slow.lib
+PARTITION_LIBS = $(if $(filter amu,$(LEVEL)),$(wildcard $(PARTITION_VIEW)))
+SYNTH_BOXES = $(if $(filter amu,$(LEVEL)),amu_collect)
+
+# Platform bars, cells without a scan twin, and no SLVT register, latch or clock gate
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+# The platform's list is replaced on the command line, so the layout may size scan flops
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+# SYNTHESIS
+.PHONY: synth
+synth: platform
+	mkdir -p $(SYNTH_DIR)
+	$(STAMP) $(SYNTH_DIR)/synth.key --log $(SYNTH_DIR)/synth.log $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(PARTITION_LIBS) -- \
+	  env SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
+	    SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS)" \
+	    SYNTH_TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BOXES)" \
+	    SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_SDC_DIR=/opt/signoff \
+	    $(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+	$(SYNTHESIS) counts $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS)) --top $(LEVEL) \
+	  -o $(SYNTH_DIR)/counts.txt $(SYNTH_DIR)/$(LEVEL).v
+	tools/cell_summary.sh $(SYNTH_DIR)/counts.txt | tee $(SYNTH_DIR)/summary.txt
+
+# LAYOUT THROUGH THE STOCK FLOW
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(FLOW_DIR) PLATFORM_DIR=$(KIT) \
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) FLOW_SDC=$(abspath $(FUNC_SDC)) \
+  SHIFT_SDC=$(abspath $(SHIFT_SDC)) PROJECT_FLOW=$(abspath flow) BUILD_ROOT=$(abspath $(BUILD)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+RESULTS = $(FLOW_DIR)/results/asap7/$(LEVEL)/base
+SAVE_DEF = $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/write_def.tcl
+
+# Each step reruns only when its own files or an earlier step changed
+FLOOR_FILES = flow/$(LEVEL)/config.mk flow/common.mk flow/outline.tcl flow/scan_swap.tcl
+MACRO_FILES = flow/macros_$(LEVEL).tcl
+TAP_FILES = flow/common.mk
+PDN_FILES = flow/pdn_$(LEVEL).tcl
+PLACE_FILES = flow/$(LEVEL)/place.mk flow/pins_$(LEVEL).tcl flow/scan_stitch.tcl
+
+define flow_step
+	$(STAMP) $(RESULTS)/$(1).key $(RESULTS)/$(2).key $(3) -- \
+	  sh -c '$(ORFS) do-$(1) $(4) && RESULTS_DIR=$(RESULTS) STEP=$(1) $(SAVE_DEF)'
+endef
+
+.PHONY: place floorplan
+floorplan: synth
+	mkdir -p $(RESULTS)
+	$(STAMP) $(RESULTS)/1_synth.key $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) flow/$(LEVEL)/config.mk flow/common.mk -- \
+	  sh -c 'cp $(SYNTH_DIR)/$(LEVEL).v $(RESULTS)/1_2_yosys.v && cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth'
+	$(call flow_step,2_1_floorplan,1_synth,$(FLOOR_FILES))
+	$(call flow_step,2_2_floorplan_macro,2_1_floorplan,$(MACRO_FILES))
+	$(call flow_step,2_3_floorplan_tapcell,2_2_floorplan_macro,$(TAP_FILES))
+	$(call flow_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,$(PDN_FILES),do-2_floorplan do-2_floorplan.sdc)
+
+REPORT_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS)
+REPORTS = $(FLOW_DIR)/reports/asap7/$(LEVEL)/base
+
+place: floorplan
+	$(call flow_step,3_1_place_gp_skip_io,2_4_floorplan_pdn,$(PLACE_FILES))
+	$(call flow_step,3_2_place_iop,3_1_place_gp_skip_io,$(PLACE_FILES))
+	$(call flow_step,3_3_place_gp,3_2_place_iop,$(PLACE_FILES))
+	$(call flow_step,3_4_place_resized,3_3_place_gp,$(PLACE_FILES))
+	$(call flow_step,3_5_place_dp,3_4_place_resized,$(PLACE_FILES),do-3_place do-3_place.sdc)
+	$(call flow_step,3_6_place_repair_timing,3_5_place_dp,$(PLACE_FILES))
+	for mode in func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)); do \
+	  RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing KIT=$(KIT) REPORT_LIBS="$(REPORT_LIBS)" \
+	    REPORT_SDC=$${mode#*:} $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
+	    > $(REPORTS)/place_timing_$${mode%%:*}.txt 2>&1; \
+	done
+	grep -A1 "worst slack\|tns" $(REPORTS)/place_timing_func.txt | head -8
+	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def
