@@ -1,0 +1,18 @@
+# PLACED TIMING AT THE SLOW CORNER
+foreach lib $::env(REPORT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(STEP).odb
+read_sdc $::env(REPORT_SDC)
+source $::env(KIT)/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 12 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# DESIGN SIZE
+report_design_area
