@@ -31,7 +31,7 @@ tags in flight         1024     four partitions, four times ``TAGS_PER_BANK``
 ``RSP_CREDITS``        8        response flits each response link can hold
 ``LINK_START``         16       cycles from a reset release to the first initial credit
 ``RELEASE_SKEW``       8        largest release skew allowed between the ends of a link
-``MEMBER_TIMEOUT``     1000     longest time a member may take to answer, in cycles
+``MEMBER_TIMEOUT``     1000     longest time a member response may take, in cycles
 ``QUIET_CYCLES``       1024     cycles after a core reset before ingress credits start
 =====================  =======  ==================================================
 
@@ -167,8 +167,10 @@ reset. Chip integration must release both ends of each link within ``RELEASE_SKE
 The ingress link's initial credits wait longer: see "Core reset" below.
 
 A response link's credit loop (our port register, buffer write, pop with the credit
-register, the neighbor's credit register, the neighbor's flit register) is 5 cycles, so a
-link needs at least 6 credits to carry one flit per cycle. Eight are given.
+register, the neighbor's credit register, the neighbor's flit register) is 5 cycles, so five
+credits carry one flit per cycle when every flit leaves the buffer two edges after it
+arrives. Eight are given, which leaves three cycles of slack for the matching between links
+and for ``rsp_ready``.
 
 Units and behaviour
 -------------------
@@ -220,6 +222,11 @@ Before the first member request of an atomic leaves, its partition context is op
 (opcode, format, member count, requester context). The open reaches the partition at
 least 4 cycles before any response to that atomic could, because a member takes at least
 2 cycles (integration requirement) and the response path is longer than the open path.
+
+Member response times are counted from the edge that launches a member request on
+``mreq_flit`` to the edge that captures its response on ``rspK_flit``. Chip integration must
+keep every such time between 2 and ``MEMBER_TIMEOUT`` cycles. A request sent before a core
+reset is answered within ``MEMBER_TIMEOUT`` cycles after that reset's release, or not at all.
 
 Collection
 ~~~~~~~~~~
@@ -278,6 +285,10 @@ bits           field    meaning
   ``QUIET_CYCLES`` window), it is turned into a core-in-reset response in place.
   Otherwise it is taken off the ring (that slot leaves empty), executed in the core, and
   its response is put into the first empty slot that passes afterwards.
+* A response made in place keeps the request's hop, address and data, and changes only
+  done and status. A response put into an empty slot carries hop 0, done 1, its status,
+  the command's address, and as data the write data (commands 0 and 2), the word or
+  register read (commands 1 and 3), or zero for a bad address.
 * The ring controller keeps at most one command per unit outstanding and leaves empty
   slots for responses.
 
@@ -313,7 +324,9 @@ address     name                  content
 0x106       completed             completions sent with status 0
 ==========  ====================  ===================================================
 
-Any other address answers with status 3 (bad address).
+Any other address answers with status 3 (bad address). Read over the ring, the status
+register always shows bits 0 and 1 set, because the ring takes a command only when both
+hold.
 
 Resets
 ------
@@ -329,24 +342,31 @@ Core reset alone (``rst_core_n`` low)
   link state. The generation bit flips. The group table and the lane formats keep what was
   last loaded. No macro is written during reset. The ring keeps forwarding, and a command
   for this unit is answered with status 1. A command held in the handshake is answered
-  with status 1 and never executed later. Member request and completion credits restart
+  with status 1 and never executed later. A command that the core finished in the last
+  cycles before the reset has taken effect, and its answer may still be status 1. Every
+  ring command can be repeated without harm, so the ring controller repeats a command
+  answered with status 1. Member request and completion credits restart
   from zero. The response links return their initial credits ``LINK_START`` cycles after
   release. Ingress credits start ``QUIET_CYCLES`` (1024) cycles after release, which is more
   than ``MEMBER_TIMEOUT``, so no response of an atomic from before the reset can meet a new
   atomic on its tag, whatever the generation bit.
 
 Ring reset alone (``rst_ring_n`` low)
-  Clears the ring stage and this unit's held command, which is never executed later. The
+  Clears the ring stage and this unit's held command, which is never executed later. A
+  command that the core has already executed keeps its effect, and its answer is lost. The
   ring controller shares this reset and forgets its own outstanding commands. Core state,
   tables and traffic are untouched.
 
 Both resets together
   As both of the above. Also clears the generation bit to 0, so that simulation and
-  power-up start from a known value.
+  power-up start from a known value. The resets count as together when both pins are low
+  at one time. A core reset counts as alone when ``rst_ring_n`` stays high from 8
+  ``clk_core`` cycles before ``rst_core_n`` falls until 8 cycles after it rises. Between
+  these two cases the generation bit may be either cleared or flipped.
 
 Minimum length. Each reset must stay low for at least 80 ns (four ``clk_ring`` periods).
 This covers the synchronizer and the two flip-flops in each domain and the handshake
-half in the other domain. No port accepts a transfer while the logic behind it is in
+half in the other domain. Both clocks must run while either reset is low. No port accepts a transfer while the logic behind it is in
 reset, because no credit is returned until ``LINK_START`` cycles after release.
 
 Where requests meet
@@ -360,8 +380,8 @@ set with four busy ways                           the atomic waits until one ent
 responses to one tag back to back, any gap        each response combines with the newest value of the tag
 one partition from four links                     round robin between the links, one per cycle
 group word under ring write and expander read     expander first, the ring access waits; order free
-ring command during a core reset                  answered with status 1, never executed
-ring command during a ring reset                  lost with the ring stage, never executed
+ring command during a core reset                  answered with status 1, never executed later
+ring command during a ring reset                  lost with the ring stage, never executed later
 two ring commands for one unit                    the second is answered busy
 completion and a new atomic to its line           the new atomic sees the entry free from the next cycle
 ================================================  ========================================================
