@@ -60,21 +60,38 @@
     "files": [
       "tb/amu_bench_pkg.sv",
       "tb/amu_model_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x34.sv",
+      "tb/models/fakeram7_256x32.sv",
       "tb/amu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=burst",
+      "+test=latency",
+      "+test=forwarding",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=5",
+      "+test=ring",
+      "+test=ecc +seed=7",
+      "+test=hazard",
+      "+test=malformed",
+      "+test=resets +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/amu_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x34",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "amu_collect"
   ],
   "platform": "asap7",
   "flow": {

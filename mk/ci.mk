@@ -1,6 +1,7 @@
 # SIGN-OFF SHORTCUTS
 LEVEL ?= amu_collect
-EARLY_INPUT_amu_collect := $(BUILD)/amu_collect/flow/placed.def
+PLACED_DEF = $(BUILD)/$(LEVEL)/flow/results/asap7/$(LEVEL)/base/3_6_place_repair_timing.def
+EARLY_INPUT_amu_collect = $(PLACED_DEF)
 EARLY_INPUT_amu := $(BUILD)/amu/synth/amu.v
 
 .PHONY: early
@@ -14,7 +15,7 @@ signoff-quick:
 # OWN CHECKS
 .PHONY: check-floorplan
 check-floorplan:
-	python3 scripts/check_floorplan $(LEVEL)
+	python3 scripts/check_floorplan $(LEVEL) --def $(PLACED_DEF)
 
 .PHONY: check-withdrawn
 check-withdrawn:
@@ -25,7 +26,7 @@ check-withdrawn:
 .PHONY: check-floorplan-fault
 check-floorplan-fault:
 	mkdir -p $(BUILD)/faults
-	python3 tests/faults/floorplan_bad_def.py $(BUILD)/$(LEVEL)/flow/placed.def $(BUILD)/faults/$(LEVEL)_placed.def
+	python3 tests/faults/floorplan_bad_def.py $(PLACED_DEF) $(BUILD)/faults/$(LEVEL)_placed.def
 	if python3 scripts/check_floorplan $(LEVEL) --def $(BUILD)/faults/$(LEVEL)_placed.def; then \
 	  echo "check-floorplan-fault: the check passed a damaged floorplan"; \
 	  exit 1; \

@@ -3,8 +3,8 @@ design = "designs/amu.json"
 
 [files]
 synth = "build/amu/synth/amu.v"
-def = "build/amu/final/amu.def"
-gds = "build/amu/final/amu.gds"
+def = "build/amu/flow/results/asap7/amu/base/6_final.def"
+gds = "build/amu/flow/results/asap7/amu/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -40,7 +40,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "amu_collect"
 lef = "build/amu_collect/views/amu_collect.lef"
-gds = "build/amu_collect/final/amu_collect.gds"
+gds = "build/amu_collect/flow/results/asap7/amu_collect/base/6_final.gds"
 lib = { slow = "build/amu_collect/views/amu_collect_slow.lib", typical = "build/amu_collect/views/amu_collect_typical.lib", fast = "build/amu_collect/views/amu_collect_fast.lib" }
 
 # CROSSINGS

@@ -3,8 +3,8 @@ design = "designs/amu_collect.json"
 
 [files]
 synth = "build/amu_collect/synth/amu_collect.v"
-def = "build/amu_collect/final/amu_collect.def"
-gds = "build/amu_collect/final/amu_collect.gds"
+def = "build/amu_collect/flow/results/asap7/amu_collect/base/6_final.def"
+gds = "build/amu_collect/flow/results/asap7/amu_collect/base/6_final.gds"
 
 # MODES
 [[mode]]
