@@ -1,0 +1,46 @@
+# PROTOCOL MODELS
+MODEL_DIR := $(BUILD)/model
+MODEL_THREADS ?= $(THREADS)
+MODEL_TIME_LIMIT ?= 300
+MODEL_RUMUR := rumur --deadlock-detection stuck --threads $(MODEL_THREADS)
+MODEL_CC := cc -O2 -mcx16
+
+# The threshold run binds the buffers: three tags, two entries each.
+MODEL_THRESHOLD_EDIT := -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 3;/' \
+	-e 's/^  COUNT_MAX: 3;/  COUNT_MAX: 2;/' \
+	-e 's/^  BUFFER_SIZE: 9;/  BUFFER_SIZE: 2;/' \
+	-e 's/^  COMPLETION_SIZE: 9;/  COMPLETION_SIZE: 2;/'
+
+MODEL_RUNS := amu_messages amu_pipeline amu_pipeline_threshold
+
+.PHONY: model
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
+
+$(MODEL_DIR)/amu_messages.m: model/amu_messages.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/amu_pipeline.m: model/amu_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/amu_pipeline_threshold.m: model/amu_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed $(MODEL_THRESHOLD_EDIT) $< > $@
+	@test $$(grep -c -E '^  (TAG_COUNT: 3|COUNT_MAX: 2|BUFFER_SIZE: 2|COMPLETION_SIZE: 2);' $@) -eq 4 \
+		|| { echo "model: threshold constants not found in $<"; exit 1; }
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	$(MODEL_RUMUR) --output $@ $<
+
+$(MODEL_DIR)/%.run: $(MODEL_DIR)/%.c
+	$(MODEL_CC) -o $@ $< -lpthread
+
+# A run passes only on a clean exit that reports no error.
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.run
+	@rm -f $@
+	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_DIR)/$*.log 2>&1 \
+		|| { tail -40 $(MODEL_DIR)/$*.log; echo "model: $* failed or ran past $(MODEL_TIME_LIMIT) s"; exit 1; }
+	@grep -q 'No error found' $(MODEL_DIR)/$*.log || { echo "model: $* reported an error"; exit 1; }
+	@grep -E 'states, .* rules fired' $(MODEL_DIR)/$*.log | sed 's/^[[:space:]]*/$*: /' | tee $@
