@@ -1,0 +1,591 @@
+Opotiki-AMU plan
+================
+
+Opotiki-AMU is the atomic multicast unit of one group of nine switch ports. It takes a
+multicast atomic (min, max or first arrival, each with fetch) from the ingress crossbar,
+holds it while another atomic to the same 64-byte line is in flight, sends one unicast
+request to every member of its group, combines the 256-bit values that the members return
+and answers with one completion. The block is closed on ASAP7 at 850 MHz, a period of
+1176 ps. It is built from one top level, ``amu``, and four placements of one hardened
+collection partition, ``amu_collect``.
+
+What is seen at the ports and in the registers is specified in Opotiki-AMU interface, and
+this plan follows it. The plan gives the units and their pipelines, the memories, clocks,
+resets and scan, the floorplan, the clock and power plans, and the derivation of the main
+sizes and margins. The rebank onto the 256x64 macro is recorded in Opotiki-AMU rebank
+record, and the findings of the plan's reviews in Opotiki-AMU design review.
+
+Data flow
+---------
+
+An atomic passes through the block in this order:
+
+1. ``amu_ingress`` captures the header and operand flits at the west edge, holds them in
+   its credit buffer, decodes the header and checks its fields. A malformed atomic
+   (reserved opcode, group outside the table, address not 32-byte aligned) is answered
+   with an error completion and goes no further.
+2. ``amu_hazard`` looks the line up in the four way macros. It either allocates a way,
+   whose (set, way) is the tag, or holds the atomic, and every atomic behind it, until a
+   completion frees the entry that blocks it.
+3. ``amu_expand`` reads the group's row from the four group table macros, opens the tag's
+   context in its partition and sends one member request per valid entry at the east
+   edge, one per cycle. A group without a valid entry is answered with an error completion.
+4. Members answer on four response links at the east edge. ``amu_xbar`` buffers each link
+   and steers each response by tag to its partition, one per partition per cycle.
+5. The partition reads the tag's accumulated value, corrects it, combines it lane by lane
+   with the response and writes it back. The last arrival moves the result into the
+   partition's completion buffer.
+6. ``amu_complete`` takes completions from the four partitions and the two error sources
+   in round robin and sends them from the west edge. A completion that leaves frees its tag
+   and hazard entry.
+
+The group table and the lane formats are loaded over the register ring on ``clk_ring``
+(``amu_ring``, ``amu_config``). They are never reset.
+
+Levels and names
+----------------
+
+=========================  ==========================================================
+item                       name
+=========================  ==========================================================
+levels                     ``amu`` (top), ``amu_collect`` (partition)
+partition instances        ``u_collect0`` to ``u_collect3``, partition P owns tags 256P to 256P+255
+clocks                     ``clk_core`` (850 MHz), ``clk_ring`` (50 MHz, asynchronous)
+resets                     ``rst_core_n``, ``rst_ring_n``, active low
+modes                      ``func``, ``shift`` (both clocks 100 MHz, ``scan_en`` and ``test_mode`` high)
+sizing parameter           ``TAGS_PER_BANK``, planned 256, allowed 128 or 256
+=========================  ==========================================================
+
+Units and pipelines
+-------------------
+
+Top level
+~~~~~~~~~
+
+=================  ==========================================================  ===========================
+unit               work                                                        storage
+=================  ==========================================================  ===========================
+``amu_ingress``    input register, credit buffer, decode, field checks         8 flits of 256 bits
+``amu_hazard``     four-way lookup, allocation by partition round robin        4 x 256x34, 1024 valid bits
+``amu_expand``     atomic queue, row read and prefetch, open, member requests  4 x 256x64, 4 atomics, 2 operands
+``amu_xbar``       four link receivers with per-partition queues, matching     8 entries of 264 bits per link
+``amu_complete``   round robin over six sources, output register, credits      one flit per source
+``amu_ring``       ring stage and the ring half of the command handshake       one 80-bit stage, held command
+``amu_config``     command execution, format broadcast, counters               format copy, six counters
+=================  ==========================================================  ===========================
+
+The front end runs as below without contention. H is the edge that captures the header
+flit at the west edge.
+
+=====  =====================  ===============================================================
+edge   register               work before the edge
+=====  =====================  ===============================================================
+H      ingress input          header flit on ``req_flit``
+H+1    credit buffer entry    decode, field checks, set index fold
+H+2    lookup stage           the way macros read the set at this edge
+H+3    compare stage          four line compares, pending insert from the decision register
+H+4    decision register      allocate a way or hold, round-robin partition choice
+H+5    way macro write        line tag written, valid bit set
+=====  =====================  ===============================================================
+
+The hazard decision is registered at H+4, which meets the bound of 4 edges exactly. The
+read, compare and update of one set form a loop that more stages cannot remove, so a
+lookup starts at most every second cycle and reads and inserts alternate on the single
+port. This matches the two flits of an atomic. The insert decided at H+4 is written at
+H+5, so the next lookup, which reads the macros at H+4, takes that way from the decision
+register instead of the macro.
+
+The expander holds up to four allocated atomics and two operands. It reads all 16 entries
+of a group in one access (64 bits from each macro) into a row register, and reads the next
+atomic's row while the current one is still sending, so member requests leave with no gap
+inside or between atomics while member request credits last. Each member address is
+address bits 47:5 plus the entry's offset, modulo 2^43. The member request header carries
+tag, generation bit, opcode, lane format index, port and that address, 63 bits in all, so
+that a member applies the same lane formats as the partitions. The open message leaves with the
+first member request at the latest and reaches the partition's context 4 edges before the
+earliest response could. A ring access to the group table waits for a cycle without an
+expander read.
+
+The response path runs as below without contention. E is the edge that captures a flit
+on ``rspK_flit``.
+
+=====  =====================================  ==============================================
+edge   register                               work before the edge
+=====  =====================================  ==============================================
+E      link port register (east edge)         response flit, generation check follows
+E+1    link buffer entry                      write into the entry, queue of its partition
+E+2    output register toward the partition   matching, read, credit register loaded
+E+3    partition C0                           response at the partition boundary
+=====  =====================================  ==============================================
+
+A response whose generation bit is not the current one is dropped after E and its credit
+is returned. The matching gives each partition at most one link per cycle and each link at
+most one partition, with the priority rotating every cycle, so one link buffer needs only
+one read port.
+
+The completion unit takes the four partitions' completion buffers and the error
+completions of ingress and expander in round robin, into one output register at the west
+edge. A completion frees its tag and hazard entry in the cycle in which it leaves.
+
+Collection partition
+~~~~~~~~~~~~~~~~~~~~
+
+The partition absorbs one response per cycle. E+3 above is C0 here.
+
+=====  =======  ================================================================================
+stage  edge     work
+=====  =======  ================================================================================
+C0     C0       input register at the partition boundary
+C1     C0+1     context read, in-flight tag compare, data macros read at this edge unless the
+                value is in flight or this is the first arrival
+C2     C0+2     five macro outputs captured, 218 ps clock to output plus the 10% derate
+C3     C0+3     SEC-DED correction, four (72,64) Hsiao codes with check bytes from the 256x32
+C4     C0+4     compare-select per 32-bit lane by lane code, with the value of the previous cycle
+                forwarded (the one single-cycle loop)
+C5     C0+5     check bits encoded, write data registered
+C6     C0+6     the five macros capture the write, or the write buffer does when C1 holds the port
+=====  =======  ================================================================================
+
+Write-back lands at C0+6, one edge inside the bound of 7. A response costs a read and a
+write only when its tag's value is neither in the pipeline nor in the write buffer:
+
+- The first arrival writes without a read. The last arrival writes nothing, moves its
+  result into the completion buffer and purges its tag from the write buffer, so a tag is
+  never freed with a write pending.
+- A response takes the newest value of its tag, found by tag compare at C1. At a gap of
+  1, 2 or 3 cycles the value is taken at C4 from C4, C5 or C6. At a gap of 4 to 6 it is
+  copied from C6 into the response's own stage registers on the way, and from the write
+  buffer at any gap. From a gap of 7 the value is read from the macros.
+- An older write is dropped only when a younger response to the same tag has taken its
+  value.
+- Reads win the port. While the write buffer holds entries every write goes through it,
+  and a newer write to a tag replaces that tag's entry, so writes to one tag land in order.
+- A double-bit error sets the tag's poison bit at C3. The bit travels with every forwarded
+  value, is cleared by the open and is reported in the completion.
+
+The context holds 29 bits a tag in flip-flops (open, started, poison, remaining count 5,
+opcode 2, format 3, requester context 16). The lane formats are a copy of the top's,
+written over the ``cfg_`` bus.
+
+Memories
+--------
+
+==================  ===================  =====  ==================================================
+use                 macro                count  organization
+==================  ===================  =====  ==================================================
+hazard ways         ``fakeram7_256x34``  4      way W, row = set, 34-bit line tag
+group table         ``fakeram_256x64``   4      macro m holds entries 4m to 4m+3 of every group
+partition data      ``fakeram_256x64``   16     macro d holds value bits 64d+63 to 64d, row = index
+partition check     ``fakeram7_256x32``  4      byte d holds the check bits of word d
+==================  ===================  =====  ==================================================
+
+The block holds 28 macros. Both tables that the architecture had drawn on the withdrawn
+128-bit-wide macro are rebanked on the 256x64 at unchanged latency (Opotiki-AMU rebank
+record). Every macro is single-port and sits behind a wrapper (``amu_sram_256x64``,
+``amu_sram_256x34``, ``amu_sram_256x32``). Read data is valid in the cycle after an enabled
+read. The kit gives a clock to output of 218 ps and setup and hold of 50 ps at every pin,
+in one typical view only, so macro paths carry a 10% derate and their figures are
+estimates. The chip enable is low in every idle cycle and throughout reset, gated from the
+domain's synchronous reset, so a reset never writes a macro and never moves an enable
+inside the setup window.
+
+Main sizes and margins
+----------------------
+
+Credit loops
+~~~~~~~~~~~~
+
+A credit loop is counted in edges from one use of a credit to its next use.
+
+===============  ==================================================================  =====  ======  ========
+link             loop                                                                edges  needed  given
+===============  ==================================================================  =====  ======  ========
+response link    neighbor flit register, our port register, buffer write, pop and    5      5       8
+                 credit register, neighbor credit register
+ingress          the same, popped when the hazard or the expander takes a flit       5      5       8
+member request   our flit register, the neighbor's receiver, our credit register     2+n    2+n     neighbor
+completion       as member request                                                   2+n    2+n     neighbor
+===============  ==================================================================  =====  ======  ========
+
+Five credits carry one flit per cycle when each flit leaves the buffer two edges after it
+arrives. The three spare credits of a response link cover the cycles that a response waits
+for the matching or for ``rsp_ready``. The ingress link needs only one flit per cycle at
+most, because lookups run every second cycle. On the two links that the block sends on,
+n is the neighbor receiver's own part of the loop, and the neighbor must offer at least
+2+n credits for one flit per cycle (Opotiki-AMU integration notes).
+
+Partition buffers
+~~~~~~~~~~~~~~~~~
+
+``rsp_ready`` falls while the free entries of the write buffer or of the completion
+buffer are no more than the responses past the ready point. These are the top's output
+register and C0 to C5, which is seven. The partition registers ``rsp_ready``, so its
+decision is one edge old and one more response can follow. Each buffer therefore keeps 8
+entries free while ready is high, and the depths are 8 plus the entries that normal
+traffic holds.
+
+=================  =====  ========  ============================================================
+buffer             depth  working   what the working entries cover
+=================  =====  ========  ============================================================
+write buffer       12     4         interleaved tags that each need a read and a write, one per
+                                    two cycles, with writes waiting for idle port cycles
+completion buffer  10     2         completions waiting for the completion link in a burst
+=================  =====  ========  ============================================================
+
+With fewer working entries, ready falls in ordinary traffic and the interleaved case
+drops below one response per two cycles.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time outside the block, counted from the mean clock arrival at the
+port registers. Inside remains the period less the budget and the 35 ps setup uncertainty.
+Every port is registered at its edge.
+
+=======================  =====================  =========  ==========  ===================================
+link                     ports                  outside    inside      inside path
+=======================  =====================  =========  ==========  ===================================
+ingress                  ``req_*``              530 ps     611 ps      pin to input register, and credit
+                                                                       register to pin
+member requests          ``mreq_*``             530 ps     611 ps      flit register to pin, credit in
+response links           ``rspK_*``             470 ps     671 ps      pin to port register, credit out
+completion               ``cpl_*``              590 ps     551 ps      output register to pin, credit in
+ring                     ``ring_*``             8 ns       11.965 ns   40% of the 20 ns ring period
+scan and all ports       in ``shift``           4 ns       5.965 ns    40% of the 10 ns shift period
+=======================  =====================  =========  ==========  ===================================
+
+The completion output is the tightest, so its register stands at the west edge next to its
+pins. The port registers of every link are clocked from the tree branch nearest their edge,
+to keep their arrival within 30 ps of the mean.
+
+At the partition boundary every port is registered on both sides except ``rsp_ready`` and
+``cpl_ready``. A registered port gives 60% of the period (706 ps) to the top, which carries
+the long wire to the lower partitions, and 40% to the partition. The two ready signals get
+half a period (588 ps) on each side.
+
+Latencies
+~~~~~~~~~
+
+===================================  ==========  ========  ========================================
+latency                              bound       planned   bench figure
+===================================  ==========  ========  ========================================
+header capture to hazard decision    at most 4   4         ``hazard_latency_cycles``
+partition input to write-back        at most 7   6         ``writeback_latency_cycles``
+top response path, port to C0        exactly 3   3         the latency run counts from E+3
+open to context, before a response   at least 4  4         follows from the member time of 2 cycles
+===================================  ==========  ========  ========================================
+
+The bench's latency run measures both figures with no contention (Opotiki-AMU rebank
+record lists the measured values).
+
+Throughput
+~~~~~~~~~~
+
+=================================  ===================  ==========================================================
+figure                             goal                 traffic shape
+=================================  ===================  ==========================================================
+``member_requests_per_kcycle``     at least 950         sustained workload of 16-member groups on random lines,
+                                                        responses 2 to 20 cycles after each request, counted over
+                                                        2000 cycles after a warm-up
+``responses_per_kcycle``           at least 3800        burst of four atomics allocated back to back on random
+                                                        lines, one per partition, each atomic's 16 responses held
+                                                        and then returned on one link back to back, all four links
+                                                        together, counted from the first to the last response
+``responses_spread_per_kcycle``    none, measured       the same four atomics, each link returning
+                                                        AAAABBBBCCCCDDDD (four members of each atomic in turn)
+interleaved tags                   one per two cycles   distinct tags in one partition that each need a read and
+                                                        a write
+=================================  ===================  ==========================================================
+
+Member requests leave at one per cycle, so responses can exceed one per cycle only for as
+long as the members hold them back. The burst figure is therefore counted over the window
+of the returned responses and not over a fixed 1000 cycles.
+
+The response credits stay shared by the four partitions. In the spread traffic all four
+links first serve one partition, so the other partitions' responses wait behind the shared
+credits. Separate queues sized for full rate, six entries of 288 bits for each partition
+on each link, would hold 16 x 6 x 288 = 27,648 flip-flops, more than all of the top's own
+storage. The case therefore stays open with its measured figure (Opotiki-AMU design review).
+
+Tags per bank
+~~~~~~~~~~~~~
+
+``TAGS_PER_BANK`` is planned at 256, which gives 1024 tags and as many atomics in flight.
+At 128 only ways 0 and 1 are allocated, the index inside a partition is
+``{set[7:2], set[0]}``, 512 atomics are in flight and the context shrinks from 7,424 to
+3,712 flip-flops a partition. The data macros keep 256 rows at either value. The final
+value is chosen from the first trial synthesis. We keep 256 if the partition fits its
+outline at 56% and meets timing, and otherwise go to 128.
+
+Clocks and resets
+-----------------
+
+==============  ========  =============================================================
+clock           period    clocks
+==============  ========  =============================================================
+``clk_core``    1176 ps   every register and macro of both levels except the ring half
+``clk_ring``    20 ns     the ring stage and the ring half of the handshake
+shift           10 ns     both clocks, from their own pins
+==============  ========  =============================================================
+
+Each reset pin enters a three-stage synchronizer in its own domain (asynchronous clear,
+``amu_reset_sync``), then two ordinary flip-flops. Every other flip-flop of the domain
+resets synchronously from the second one. Each pin also has a synchronizer of the same
+kind in the other domain, which resets only that domain's half of the ring handshake. A
+domain therefore enters reset at the third edge after its pin falls. Its first active edge
+is the sixth edge after the pin rises, or the seventh after a metastable first stage.
+
+The handshake carries a request toggle from the ring half to the core half and an
+acknowledge toggle back, each through a three-stage bit synchronizer (``amu_sync_bit``),
+and a started level from the core to the ring. The held command fields stay stable from
+one ring cycle before the request toggle flips until the acknowledge comes back, so they
+cross without a synchronizer.
+
+=========================  ==================  ==================  =======================
+state                      core reset alone    ring reset alone    both together
+=========================  ==================  ==================  =======================
+atomics, tags, contexts    cleared             kept                cleared
+buffers, link state        cleared             kept                cleared
+counters                   cleared             kept                cleared
+group table, formats       kept                kept                kept
+generation bit             flipped             kept                cleared to 0
+ring stage                 keeps forwarding    cleared             cleared
+held command               answered status 1   dropped             dropped
+core half, ring half       both cleared        both cleared        both cleared
+response link credits      LINK_START later    continue            LINK_START later
+ingress credits            QUIET_CYCLES later  continue            QUIET_CYCLES later
+=========================  ==================  ==================  =======================
+
+A core reset leaves member responses in flight, because members are not reset. Three
+rules keep them away from new atomics. Ingress credits start only ``QUIET_CYCLES`` after
+the release, later than any member may answer (Opotiki-AMU integration notes), so a new
+atomic cannot reuse a tag while an old response is still on its way. The generation bit in
+every request and response differs across one core reset, and the crossbar drops an old
+one with its credit returned. A partition drops a response to a tag that is not open and
+counts it as stale. After two core resets the generation bit is back to its old value,
+which is why the quiet window is needed as well.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each side of the handshake compares the other side's toggle, seen through its bit
+synchronizer, with its own copy, which reset clears to 0. A side must not leave reset while
+its synchronizer still shows a toggle from before the reset, or it would start a stale
+command or an all-zero one. The slow case is a toggle held in the ring domain, for either
+reset:
+
+- The ring half's synchronizer of the pin clears at once, and its two flip-flops pass the
+  reset on, so the toggle is cleared at the third ring edge, at most 3 x 20 = 60 ns after
+  the pin falls.
+- The cleared toggle needs 3 more core edges (3.5 ns) to reach the core half's compare.
+- The core half's first active edge is the sixth core edge after the pin rises, at least
+  5 x 1.176 = 5.9 ns later.
+
+So the pin must stay low for at least 60 + 3.5 - 5.9 = 57.6 ns. The reverse direction is
+met with any length, because the ring half's first active edge comes at least 100 ns
+after the pin rises, later than any core toggle can settle. The core domain itself needs
+three core edges, and the pipelines, credit counters and ``QUIET_CYCLES`` window restart
+from the release whatever the length. We specify 80 ns, four ring periods, for both resets, which
+leaves one ring period of margin. Both clocks must run while a reset is low.
+
+Scan
+----
+
+Every flip-flop is a mux-D scan flip-flop except the three stages of each reset
+synchronizer. Chains stay within one clock domain. The partition has four chains on its
+own scan ports. The top has 17, and chain 4P+C runs through a segment of the top's own
+core flip-flops and then chain C of partition P. Chain 16 holds the ring domain. The RTL
+leaves the scan inputs unused and drives the scan outputs low, and the flow swaps and
+stitches the flip-flops by location after a first global placement.
+
+================================  ========================  =========================
+chain                             flip-flops (estimate)     shift time at 100 MHz
+================================  ========================  =========================
+partition chain                   about 4,200               42 us
+top chain 0 to 15                 about 1,150 + 4,200       54 us
+top chain 16 (ring)               about 300                 3 us
+================================  ========================  =========================
+
+The counts are estimates from the storage below and are to be measured after stitching.
+Clock gates take ``scan_en`` or ``test_mode`` on their enable override, and ``scan_en``
+gets its own buffer tree. Configuration is undefined after a scan test, as after power-up.
+
+Cells
+-----
+
+Flip-flops and clock buffers use RVT or LVT cells. SLVT cells go only where a path needs
+them, and stay within 35% of the cells at each level. Clock gates (``amu_clock_gate``)
+stand only on the entries of the link buffers, which are large and each written at most
+once per buffer round. Every other register loads through its own enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Both levels start at 56% utilization, counted as cells plus macros over the core area,
+with the partition outlines counted as macros at the top. The outline is derived from
+counted cells now and re-derived from the first synthesis, and is fixed at RTL freeze.
+The derivation uses 0.3645 um2 for a scan flip-flop (``SDFHx1``), 0.09 um2 for the mean of
+other cells, 702.24 um2 for a 256x64, 375.06 um2 for a 256x34 and 351.12 um2 for a 256x32.
+
+===================================  ===============  ===============  ==============================
+quantity                             plan estimate    storage count    first synthesis
+===================================  ===============  ===============  ==============================
+partition flip-flops                 11,500           16,850           to be measured by the first synthesis
+partition other cells                12,500           12,500 or more   to be measured by the first synthesis
+partition cell area                  5,317 um2        7,267 um2        to be measured by the first synthesis
+partition macros                     3,160 um2        3,160 um2        3,160 um2
+partition core at 56%                15,137 um2       18,619 um2       to be measured by the first synthesis
+partition outline                    123.0 x 123.0    136.5 x 136.5    to be measured by the first synthesis
+top own flip-flops                   not given        18,700           to be measured by the first synthesis
+top own cell area                    3,988 um2        8,436 um2        to be measured by the first synthesis
+top macros                           4,309 um2        4,309 um2        4,309 um2
+top core at 56%                      122,938 um2      155,756 um2      to be measured by the first synthesis
+top outline at 1.6:1                 277.2 x 443.5    312.0 x 499.2    to be measured by the first synthesis
+===================================  ===============  ===============  ==============================
+
+The plan estimate takes 24,000 cells a partition and 18,000 of the top's own, with the top's
+cells at the partition's mean area. The storage count adds up the registers that the units
+above hold, and keeps the plan's figure for the other cells, so it is a lower bound.
+
+======================================  ============  ========================================
+partition storage                       flip-flops    from
+======================================  ============  ========================================
+context                                 7,424         256 tags x 29 bits
+pipeline C0 to C6                       2,851         value, data, check and control per stage
+write buffer                            3,564         12 entries x 297 bits
+completion buffer                       2,820         10 entries x 282 bits
+lane formats                            128           8 formats x 16 bits
+input registers, ready, pulses          60
+======================================  ============  ========================================
+
+The top's own storage is led by the four link buffers (8,448), the ingress buffer (2,152),
+the four partition output registers and link port registers (2,132), the completion inputs
+(1,128) and the hazard valid bits (1,024).
+
+Top arrangement
+~~~~~~~~~~~~~~~
+
+The top is taller than wide, about 1.6:1. The four partitions fill the south in two columns
+and two rows, all unrotated, with plain channels of 10 um or less between them. All of the
+top's own logic stands in the north band above them, which is about 187 um high at the
+plan estimate:
+
+- Ingress and completion registers at the west edge, next to their pins.
+- The four hazard ways beside them, as two pairs, each pair mirrored so that its pin edges
+  face a common channel with the compare logic.
+- The expander and the four group table macros towards the east edge, arranged the same
+  way, and the member request and response link registers at the east edge.
+- The link buffers, the matching and the completion arbiter above the partitions, each
+  partition's output register above its column.
+- The ring unit at the north edge centre.
+
+A column of four macros would take 174 um with its halos, nearly the whole band, so the
+macros stand in pairs. Every macro keeps a 2 um halo, and its pin edge faces a logic area
+with room for hold buffers at each input. The upper partitions face the north band with
+their north edges. The lower pair is reached through the channel between the rows, over
+the upper pair on M6 and M7, about 620 wires each.
+
+=======  ==================================================================  ======
+edge     top-level ports                                                     pins
+=======  ==================================================================  ======
+west     ``req_valid``, ``req_flit``, ``req_credit``, ``cpl_valid``,          548
+         ``cpl_flit``, ``cpl_credit``, within the north band
+east     ``mreq_*``, ``rsp0_*`` to ``rsp3_*``, within the north band          1,482
+north    ``ring_in_*``, ``ring_out_*``, ``clk_ring``, ``rst_ring_n``          164
+south    ``clk_core`` and ``rst_core_n`` at the centre, ``scan_en``,          38
+         ``test_mode``, ``scan_in``, ``scan_out``
+=======  ==================================================================  ======
+
+Pins on the west and east edges use M4 and M6, pins on the north and south edges M5 and
+M7. The east edge holds 1,482 pins in about 187 um, a pitch of 0.13 um, against 0.048 um
+for M4 and 0.064 um for M6. The order of the pins for the crossbar neighbors is written by
+the flow (Opotiki-AMU integration notes).
+
+Partition arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition is near square. Its pins are all on its north edge on M5, about 620 of them:
+``clk_core`` at the centre, ``rst_core_n`` and the scan ports beside it, ``rsp_`` and
+``open_`` on the east half and ``cpl_`` and ``cfg_`` on the west half. Data macros 0 and 1
+stand in a column at the west edge, mirrored so that their pins face east, and data macros
+2 and 3 in a column at the east edge with their pins facing west. The check macro stands
+at the middle of the south edge. The context, the pipeline and the buffers fill the area
+between the columns, with the correction and encode logic next to the macro pins.
+
+Layers
+~~~~~~
+
+==========  ========================  =============================================
+level       signal layers             supply
+==========  ========================  =============================================
+partition   M1 to M5                  M1 and M2 rails, M5 straps as supply pins
+top         M1 to M7                  M1, M2 rails and M5 straps in the band, M8 and M9 mesh
+==========  ========================  =============================================
+
+The macros block M1 to M4, so inside a partition only M5 crosses them.
+
+Clock plan
+----------
+
+``clk_core`` enters at the middle of the south edge and runs north in a trunk along the
+channel between the partition columns, with its buffers placed in that channel and other
+logic kept out of it. The partitions' clock pins sit at the middle of their north edges,
+so all four taps are the same length. A tap leaves the trunk at the channel between the
+rows for the lower pair, and at the foot of the north band for the upper pair. At its
+north end the trunk feeds an H-tree over the north band, which clocks the top's registers.
+The eight top-level macros take their clock from that register tree and are balanced with
+the registers, with no separate macro tree.
+
+Each partition's internal latency, from its clock pin to its registers, is read from its
+timing view once its own tree is built. The top's tree is built with each partition clock
+pin as a sink that already carries that latency, so the top's leaves and the partitions'
+registers see the same arrival. Port registers hang on the branch nearest their edge.
+The tree is built to meet the specification's clock slew limit at the slow corner.
+
+``clk_ring`` enters at the north edge and drives a small tree for ``amu_ring`` and its half
+of the handshake. The two clocks are asynchronous and are timed apart except for the
+crossings of the handshake, which carry a bounded delay. In ``shift`` each clock uses the
+same tree at 100 MHz.
+
+Power grid and IR drop
+----------------------
+
+Each rail may drop at most 3% of the supply in all. The drops of the levels add, so the
+partition gets 1.0% from its M5 supply pins to its cells, and the top gets 2.0% from its
+sources on M9 to the partition pins and to its own cells.
+
+===================  ===========================  ==========================================
+level                grid                         macro power
+===================  ===========================  ==========================================
+partition            M1 and M2 rails on every      4 x 2 mW + 1.5 mW = 9.5 mW
+                     row, M5 straps every 5.4 um
+top, north band      as the partition, M5 straps   4 x 2 mW + 4 x 1.5 mW = 14 mW
+                     tied to M8 through M6, M7
+top, whole die       M8 and M9 mesh, tied down     4 x 9.5 mW for the partitions
+                     to every partition's M5
+===================  ===========================  ==========================================
+
+The macros draw 52 mW in all. The logic's power comes from the sustained workload's
+activity on the final netlist and is to be measured by the first routed run, as are both
+drops. The M5 straps cross the macros, which take their supply from their M4 pins below.
+
+The bump plan is given as sources on M9. One VDD and one VSS source stand in every 40 um
+by 40 um tile of the die, VDD at the tile's centre and VSS at its corner, each on the
+nearest M9 strap of its net. At the plan estimate that is 7 x 11 sources for each net.
+
+Figures still to be measured
+----------------------------
+
+========================================  ==================================================
+figure                                    source
+========================================  ==================================================
+cell and flip-flop counts, both levels    to be measured by the first synthesis
+outline and utilization, both levels      to be measured by the first synthesis
+SLVT share                                to be measured by the first synthesis
+partition clock latency                   the partition's timing view
+both latencies, all throughputs           the bench runs latency, workload and burst
+power and IR drop                         the first routed run
+========================================  ==================================================
