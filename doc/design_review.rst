@@ -1,0 +1,163 @@
+Opotiki-AMU design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it, and each
+finding below was shown with its failing case. Findings R1 to R11 come from that review.
+The plan was amended, and a second review of the amended plan gave S1 to S6. Each fix is
+part of Opotiki-AMU plan and Opotiki-AMU interface. Bench runs are named as in the
+testbench, and the two protocol models run under ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tag T, max, values 9, 3 and 5, two cycles apart. The second skips its read because
+       the first is in flight, but only the previous cycle's value was forwarded, and the
+       first's write was dropped. The result is 5, not 9, and gaps of 2 to 5 all fail.
+     - high
+     - Forwarding by tag compare from C4, C5, C6 and the write buffer, youngest first, at
+       every gap. An older write is dropped only after a younger response took its value.
+     - forwarding run (same-tag gaps of 1 to 7 cycles), pipeline model
+   * - R2
+     - Distinct tags, one per cycle, each needing a read and a write. Every write meets a
+       read, a 4-entry write buffer fills, and the responses already past the ready point
+       lose three writes. A completion lost the same way leaks its tag until ingress stops.
+     - high
+     - ``rsp_ready`` falls while free entries are no more than the responses past the
+       ready point. The buffers are sized from that count (12 and 10 entries).
+     - backpressure run (interleaved distinct tags, completion link held off 2,000 cycles)
+   * - R3
+     - Tag T, max, values 3, 9 and 5. The 3 waits in the write buffer, 9 is written
+       directly in an idle cycle, then the buffer drains 3 over 9 and the third response
+       reads 3.
+     - high
+     - While the buffer holds entries every write goes through it, a newer write replaces
+       its tag's entry, and the last arrival purges its tag.
+     - pipeline model, forwarding run (reads of one tag hold the port while another's
+       writes queue)
+   * - R4
+     - Atomic A has responses outstanding on tag {s,0} when the core reset pulses. After
+       release atomic B takes the same tag, counts A's late responses and completes early
+       with A's data. Credits also broke with unreset link partners.
+     - high
+     - Link far ends reset with ``rst_core_n``. A generation bit in request and response
+       headers flips on each core reset, and old responses are dropped and credited.
+     - core_reset run, message model
+   * - R5
+     - After an odd number of ring commands both toggles are 1. A core reset alone clears
+       the core's copy and the core runs the old command again. A ring reset alone makes
+       the core run an all-zero command.
+     - high
+     - Each reset also resets the other domain's half, neither half starts before the
+       other's release has passed its synchronizer, and a pending command is answered with
+       the reset status and never run later.
+     - ring run, resets run (each reset alone at its minimum length in every cycle of a
+       ring transfer)
+   * - R6
+     - A 16-member atomic whose second arrival reads a row with a double-bit error. C4
+       combines it, C5 encodes fresh check bits, and the completion reports good status
+       with wrong data.
+     - high
+     - A sticky poison bit per tag, set at C3, carried on every forwarding path, cleared
+       by the open and reported in the completion.
+     - ecc run (single and double errors injected in a middle arrival)
+   * - R7
+     - The response credit loop is 5 cycles, so 4 credits carry 0.8 flit per cycle on a
+       link, 3,200 responses per 1,000 cycles against the goal of 3,800.
+     - high
+     - The loop is counted in the plan and each link gets 8 credits, 5 for the loop and 3
+       of slack.
+     - burst run, ``responses_per_kcycle``
+   * - R8
+     - Four 16-member atomics return together, four members on each link in member order.
+       With one queue per link all four heads wait for partition 0 and 64 responses take
+       55 cycles. With the partition from ``set[1:0]``, four random lines reach four
+       partitions only 9% of the time.
+     - medium
+     - One queue per partition in each link buffer. The partition is ``way ^ set[1:0]``,
+       with the free way chosen to rotate partitions.
+     - burst run on random lines
+   * - R9
+     - Format 2 loaded as float32. A core reset alone kept the group table but reset the
+       formats to unsigned, so min(-1.0, 2.0) returned 2.0 without any sign of it.
+     - medium
+     - Configuration is never reset, and is undefined after power-up until loaded.
+     - core_reset run (formats kept across a core reset, float results checked)
+   * - R10
+     - 32-byte atomics need 43 bits of line address, but set and stored bits give 42. Two
+       lines alias and are serialized falsely, and a model that compares full lines
+       disagrees with the RTL.
+     - medium
+     - The hazard works on 64-byte lines (address bits 47:6). The two halves of a line are
+       serialized by design, and the model does the same.
+     - hazard run (halves of one line serialized, lines that differ only in stored bits
+       not serialized)
+   * - R11
+     - Counted storage gives about 11,500 flip-flops a partition, 59% of a 120 um square
+       with the macros, and a logic spine between the columns would be 54% full before
+       clock and hold buffers.
+     - medium
+     - Outlines re-derived from the first synthesis. All top logic in the north band,
+       partitions 2x2 with plain channels of 10 um or less and ports on their north edges.
+     - the first synthesis and floorplan records in ``runs/`` (the plan's own storage
+       count is already 16,850 flip-flops)
+   * - S1
+     - The reset synchronizer's output fell as soon as the pin did, anywhere in the cycle,
+       and drove every synchronous reset and the macro enable gating untimed. Flip-flops
+       could enter reset at different edges, and an enable could fall inside a macro's
+       setup window during a write.
+     - high
+     - Three-stage synchronizer, then two ordinary flip-flops, in each domain. Every other
+       flip-flop resets from the second, and macro enables, format writes and the
+       generation bit are gated from it.
+     - resets run (both resets alone and together at 80 ns from a random start state),
+       four-state simulation under ``make bench-4state``
+   * - S2
+     - A group with no valid entry has a member count of zero. No request leaves and no
+       response arrives, so the tag and its hazard entry are never freed and every later
+       atomic to the line waits for ever.
+     - high
+     - An error completion with status 4 frees the tag and the hazard entry, with no open
+       and no member request.
+     - malformed run (empty group, then an atomic to the same line)
+   * - S3
+     - A receiver returned its initial credits right after its own release. Where the
+       link's far end left reset a few cycles later, those credits were lost and the link
+       ran short of credits for good.
+     - high
+     - Each credit receiver waits ``LINK_START`` cycles after its release. Integration
+       keeps both ends of a link within ``RELEASE_SKEW``.
+     - resets and core_reset runs (link models released with skews up to 8 cycles both
+       ways)
+   * - S4
+     - The 64-bit member request header had to hold tag, generation bit, opcode, port and a
+       48-bit address, 65 bits, and had no room for the lane format that the member needs
+       to apply the atomic.
+     - medium
+     - A 63-bit header with the format index and address bits 47:5. Ingress answers an
+       address that is not 32-byte aligned with status 3, and members hold the same
+       format table.
+     - malformed run (status 3), workload run (member model applies the header's format)
+   * - S5
+     - Two core resets pass while a slow member holds a response. The generation bit is
+       back to its old value, a new atomic holds the tag, and the old response combines
+       into it.
+     - high
+     - ``MEMBER_TIMEOUT`` required of integration, ingress credits only ``QUIET_CYCLES``
+       after every core reset, the generation bit cleared when both resets meet, and a
+       response to a tag that is not open dropped and counted as stale.
+     - core_reset run (two core resets before a slow member answers), message model
+   * - S6
+     - Response credits are shared by the partitions. With each link returning
+       AAAABBBBCCCCDDDD, all four links first serve partition A, and the responses for B,
+       C and D wait in the shared entries although their partitions are idle.
+     - medium
+     - None. Separate queues sized for full rate would cost about 27,600 flip-flops. The
+       case stays open with its measured figure.
+     - burst run, ``responses_spread_per_kcycle`` (to be measured)
