@@ -9,9 +9,9 @@ testbench, and the two protocol models run under ``make model``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 7 37 8 29 19
 
-   * - #
+   * - finding
      - failing case
      - severity
      - fix

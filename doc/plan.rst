@@ -203,16 +203,17 @@ link             loop                                                           
 response link    neighbor flit register, our port register, buffer write, pop and    5      5       8
                  credit register, neighbor credit register
 ingress          the same, popped when the hazard or the expander takes a flit       5      5       8
-member request   our flit register, the neighbor's receiver, our credit register     2+n    2+n     neighbor
-completion       as member request                                                   2+n    2+n     neighbor
+member request   our flit register, the neighbor's receiver, our credit register     n+3    n+3     neighbor
+completion       as member request                                                   n+3    n+3     neighbor
 ===============  ==================================================================  =====  ======  ========
 
 Five credits carry one flit per cycle when each flit leaves the buffer two edges after it
 arrives. The three spare credits of a response link cover the cycles that a response waits
 for the matching or for ``rsp_ready``. The ingress link needs only one flit per cycle at
 most, because lookups run every second cycle. On the two links that the block sends on,
-n is the neighbor receiver's own part of the loop, and the neighbor must offer at least
-2+n credits for one flit per cycle (Opotiki-AMU integration notes).
+n is the number of edges that the neighbor's receiver takes from capturing a flit to
+registering its credit, 2 in a receiver built like ours, and the neighbor must offer at
+least n+3 credits for one flit per cycle (Opotiki-AMU integration notes).
 
 Partition buffers
 ~~~~~~~~~~~~~~~~~
