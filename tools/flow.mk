@@ -1,3 +1,5 @@
+comma := ,
+
 # LEVEL AND FOLDERS
 LEVEL ?= amu_collect
 FLOW_THREADS := 8
@@ -16,6 +18,7 @@ EQUIVALENCE = eqcheck
 # RTL AND CONSTRAINTS
 RTL_FILES ?= rtl/amu_pkg.sv $(filter-out rtl/amu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_func.sdc) $(LEVEL_BUILD)/minimal_func.sdc)
+MISSION_SDC ?= $(firstword $(wildcard constraints/func_scan_off.sdc) $(LEVEL_BUILD)/minimal_scan_off.sdc)
 SHIFT_SDC ?= $(firstword $(wildcard constraints/$(LEVEL)_shift.sdc) $(LEVEL_BUILD)/minimal_shift.sdc)
 
 # SLOW CORNER LIBRARIES
@@ -27,6 +30,12 @@ SLOW_CELL_LIBS = $(foreach vt,$(VT_NAMES),\
   $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_CELL_LIBS = $(foreach vt,$(VT_NAMES),\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACRO_LIBS = $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x34.lib $(KIT_LIBS)/fakeram7_256x32.lib
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -82,7 +91,8 @@ endef
 .PHONY: place floorplan
 floorplan: synth
 	mkdir -p $(RESULTS)
-	$(STAMP) $(RESULTS)/1_synth.key $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) flow/$(LEVEL)/config.mk flow/common.mk -- \
+	$(STAMP) $(RESULTS)/1_synth.key $(SYNTH_DIR)/$(LEVEL).v $(FUNC_SDC) flow/$(LEVEL)/config.mk flow/common.mk \
+	  $(PARTITION_LIBS) $(if $(PARTITION_LIBS),$(VIEW_DIR)/amu_collect.lef) -- \
 	  sh -c 'cp $(SYNTH_DIR)/$(LEVEL).v $(RESULTS)/1_2_yosys.v && cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth'
 	$(call flow_step,2_1_floorplan,1_synth,$(FLOOR_FILES))
 	$(call flow_step,2_2_floorplan_macro,2_1_floorplan,$(MACRO_FILES))
@@ -99,10 +109,67 @@ place: floorplan
 	$(call flow_step,3_4_place_resized,3_3_place_gp,$(PLACE_FILES))
 	$(call flow_step,3_5_place_dp,3_4_place_resized,$(PLACE_FILES),do-3_place do-3_place.sdc)
 	$(call flow_step,3_6_place_repair_timing,3_5_place_dp,$(PLACE_FILES))
-	for mode in func:$(abspath $(FUNC_SDC)) shift:$(abspath $(SHIFT_SDC)); do \
+	for mode in func:$(abspath $(FUNC_SDC)),$(abspath $(MISSION_SDC)) shift:$(abspath $(SHIFT_SDC)); do \
+	  sdc=$${mode#*:}; \
 	  RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing KIT=$(KIT) REPORT_LIBS="$(REPORT_LIBS)" \
-	    REPORT_SDC=$${mode#*:} $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
+	    REPORT_SDC="$${sdc/,/ }" $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
 	    > $(REPORTS)/place_timing_$${mode%%:*}.txt 2>&1; \
 	done
 	grep -A1 "worst slack\|tns" $(REPORTS)/place_timing_func.txt | head -8
 	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def
+	$(if $(filter amu_collect,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=amu_collect)
+
+# PARTITION VIEWS
+VIEW_DIR = $(abspath $(BUILD))/amu_collect/views
+
+.PHONY: views
+views:
+	mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_DIR)/view_func.sdc
+	for corner in slow fast; do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; \
+	  if [ $$corner = fast ]; then libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
+	  $(STAMP) $(VIEW_DIR)/views_$$corner.key --log $(VIEW_DIR)/views_$$corner.log \
+	    $(RESULTS)/3_6_place_repair_timing.key $(VIEW_DIR)/view_func.sdc flow/views.tcl -- \
+	    env RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing KIT=$(KIT) VIEW_LIBS="$$libs" \
+	      VIEW_SDC=$(VIEW_DIR)/view_func.sdc VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
+	      $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl; \
+	done
+
+# EQUIVALENCE OF THE LAST LAYOUT NETLIST
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below.
+EQ_DIR = $(realpath $(BUILD))/$(LEVEL)/eqcheck
+EQ_LIBS = $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS),$(realpath $(lib)))
+EQ_CLOCKS = $(if $(filter amu,$(LEVEL)),clk_core clk_ring,clk_core)
+EQ_CONSTANTS = $(if $(filter amu,$(LEVEL)),{scan_en: 0$(comma) test_mode: 0},{scan_en: 0})
+EQ_LAST = 3_6_place_repair_timing
+
+.PHONY: eqcheck
+eqcheck:
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	RESULTS_DIR=$(RESULTS) STEP=$(EQ_LAST) NETLIST_FILE=$(EQ_DIR)/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	$(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(SYNTH_BOXES)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1
+	cp -r $(realpath $(SYNTH_DIR))/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(LEVEL)'"; \
+	  echo "verilog_design2_top: '$(LEVEL)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  $(if $(filter amu,$(LEVEL)),echo "control_rule: off";) \
+	  echo "constants: $(EQ_CONSTANTS)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "report_json: report.json"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -5 eqcheck.log; exit $$status
