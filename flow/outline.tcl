@@ -40,8 +40,17 @@ set core_area [expr {($cell_area + $macro_area) / $::env(OUTLINE_UTILIZATION)}]
 set core_width [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}]
 
 # The top needs room for the partitions in two columns with a channel between them
-if {[info exists ::env(OUTLINE_MIN_WIDTH)] && $core_width < $::env(OUTLINE_MIN_WIDTH)} {
-  set core_width $::env(OUTLINE_MIN_WIDTH)
+if {[info exists ::env(PARTITION_CHANNEL)]} {
+  set partition_width 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "amu_collect"} {
+      set partition_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+  }
+  set least_width [expr {2 * $partition_width + $::env(PARTITION_CHANNEL) + 2 * $::env(PARTITION_SIDE_GAP)}]
+  if {$core_width < $least_width} {
+    set core_width $least_width
+  }
 }
 
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]

@@ -3,7 +3,9 @@ foreach lib $::env(REPORT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(STEP).odb
-read_sdc $::env(REPORT_SDC)
+foreach sdc $::env(REPORT_SDC) {
+  read_sdc $sdc
+}
 source $::env(KIT)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,31 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID AND MESH
+# Rails on M1 and M2, straps on M5 to M7, and the mesh on M8 and M9 over the whole die
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their M5 supply straps meet the top's M6 straps that cross them
+define_pdn_grid -name partitions -macro -cells amu_collect -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# MEMORIES
+define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram7_256x34} -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid memories -layers {M4 M5}
