@@ -5,11 +5,11 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_RUMUR := rumur --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CC := cc -O2 -mcx16
 
-# The threshold run binds the buffers: three tags, two entries each.
+# The threshold run binds the buffers: three tags, three entries each.
 MODEL_THRESHOLD_EDIT := -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 3;/' \
 	-e 's/^  COUNT_MAX: 3;/  COUNT_MAX: 2;/' \
-	-e 's/^  BUFFER_SIZE: 9;/  BUFFER_SIZE: 2;/' \
-	-e 's/^  COMPLETION_SIZE: 9;/  COMPLETION_SIZE: 2;/'
+	-e 's/^  BUFFER_SIZE: 12;/  BUFFER_SIZE: 3;/' \
+	-e 's/^  COMPLETION_SIZE: 10;/  COMPLETION_SIZE: 3;/'
 
 MODEL_RUNS := amu_messages amu_pipeline amu_pipeline_threshold
 
@@ -27,7 +27,7 @@ $(MODEL_DIR)/amu_pipeline.m: model/amu_pipeline.m
 $(MODEL_DIR)/amu_pipeline_threshold.m: model/amu_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	sed $(MODEL_THRESHOLD_EDIT) $< > $@
-	@test $$(grep -c -E '^  (TAG_COUNT: 3|COUNT_MAX: 2|BUFFER_SIZE: 2|COMPLETION_SIZE: 2);' $@) -eq 4 \
+	@test $$(grep -c -E '^  (TAG_COUNT: 3|COUNT_MAX: 2|BUFFER_SIZE: 3|COMPLETION_SIZE: 3);' $@) -eq 4 \
 		|| { echo "model: threshold constants not found in $<"; exit 1; }
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m

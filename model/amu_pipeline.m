@@ -7,8 +7,8 @@ const
   TAG_COUNT: 2;
   COUNT_MAX: 3;
   VALUE_MAX: 1;
-  BUFFER_SIZE: 9;
-  COMPLETION_SIZE: 9;
+  BUFFER_SIZE: 12;
+  COMPLETION_SIZE: 10;
 
 type
   tag_t: 0..TAG_COUNT-1;
@@ -56,6 +56,7 @@ type
 var
   -- PIPELINE
   top: response_t;
+  ready_register: boolean;
   stages: array [stage_t] of response_t;
 
   -- TABLES
@@ -81,17 +82,15 @@ begin
   r.valid := false;
 end;
 
--- C6 is counted too, because its write or completion lands at the end of
--- the cycle in which the top may launch one more response.
-function past_ready_point(): 0..8;
+function past_ready_point(): 0..7;
 var
-  n: 0..8;
+  n: 0..7;
 begin
   n := 0;
   if top.valid then
     n := n + 1;
   endif;
-  for k: stage_t do
+  for k: 0..5 do
     if stages[k].valid then
       n := n + 1;
     endif;
@@ -99,10 +98,12 @@ begin
   return n;
 end;
 
+-- The decision is registered, so one more response can follow it, and the
+-- write at C6 lands in the cycle of the decision. Both need one entry more.
 function rsp_ready(): boolean;
 begin
-  return BUFFER_SIZE - buffer_count > past_ready_point()
-       & COMPLETION_SIZE - completion_count > past_ready_point();
+  return BUFFER_SIZE - buffer_count > past_ready_point() + 1
+       & COMPLETION_SIZE - completion_count > past_ready_point() + 1;
 end;
 
 function in_buffer(t: tag_t): boolean;
@@ -185,6 +186,7 @@ end;
 startstate "reset"
 begin
   clear_response(top);
+  ready_register := false;
   for k: stage_t do
     clear_response(stages[k]);
   endfor;
@@ -213,7 +215,7 @@ endstartstate;
 
 ruleset launch: tag_choice_t; operand: value_t; open: tag_choice_t; count: 1..COUNT_MAX; cpl_ready: boolean do
   rule "cycle"
-    (launch = TAG_COUNT | (rsp_ready() & sources[launch].busy & sources[launch].remaining > 0))
+    (launch = TAG_COUNT | (ready_register & sources[launch].busy & sources[launch].remaining > 0))
     & (open = TAG_COUNT | (!sources[open].busy & open != launch))
     & (launch != TAG_COUNT | operand = 0)
     & (open != TAG_COUNT | count = 1)
@@ -225,6 +227,9 @@ ruleset launch: tag_choice_t; operand: value_t; open: tag_choice_t; count: 1..CO
     x: response_t;
     drain: boolean;
   begin
+    -- RSP_READY REGISTER
+    ready_register := rsp_ready();
+
     -- C1 CONTEXT READ AND IN-FLIGHT COMPARE
     x := stages[1];
     reading := false;
