@@ -1,0 +1,121 @@
+`timescale 1ns / 1ps
+
+package amu_bench_pkg;
+
+  // ACCESS RECORDS
+  typedef struct {
+    longint edge_number;
+    int macro_id;
+    bit write;
+    int address;
+    logic [63:0] data;
+  } access_t;
+
+  longint edge_number;
+  bit idle_x;
+  bit keep_records;
+
+  string macro_path[$];
+  access_t fresh[$];
+  access_t archive[string][$];
+
+  // BIT FLIP AND PRELOAD REQUESTS
+  typedef struct {
+    int macro_id;
+    int address;
+    logic [63:0] mask;
+    bit preload;
+  } poke_t;
+
+  poke_t pokes[$];
+  int poke_count;
+
+  // Reduces a model's %m to the instance path below the top, without the
+  // kit macro: "amu_tb.dut.u_collect2.u_data1.u_macro" -> "u_collect2.u_data1".
+  // Flattened netlists may name the same instance with escapes or slashes.
+  function automatic string normalize(string full);
+    string path;
+    int start;
+    int i;
+    path = "";
+    start = 0;
+    for (i = 0; i + 4 <= full.len(); i++) begin
+      if (full.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    end
+    for (i = start; i < full.len(); i++) begin
+      if (full[i] == "\\" || full[i] == " ") continue;
+      if (full[i] == "/") path = {path, "."};
+      else path = {path, string'(full[i])};
+    end
+    if (path.len() > 8 && path.substr(path.len() - 8, path.len() - 1) == ".u_macro") begin
+      path = path.substr(0, path.len() - 9);
+    end
+    return path;
+  endfunction
+
+  function automatic int register_macro(string full);
+    macro_path.push_back(normalize(full));
+    return macro_path.size() - 1;
+  endfunction
+
+  function automatic int find_macro(string path);
+    foreach (macro_path[i]) begin
+      if (macro_path[i] == path) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void record(int macro_id, bit write, int address, logic [63:0] data);
+    access_t access;
+    access.edge_number = edge_number;
+    access.macro_id = macro_id;
+    access.write = write;
+    access.address = address;
+    access.data = data;
+    fresh.push_back(access);
+    if (keep_records) archive[macro_path[macro_id]].push_back(access);
+  endfunction
+
+  // Flips the bits of mask in one stored row of the macro at path.
+  function automatic bit inject(string path, int address, logic [63:0] mask);
+    poke_t poke;
+    poke.macro_id = find_macro(path);
+    if (poke.macro_id < 0) return 0;
+    poke.address = address;
+    poke.mask = mask;
+    poke.preload = 0;
+    pokes.push_back(poke);
+    poke_count++;
+    return 1;
+  endfunction
+
+  // Writes one stored row directly, for bulk table loads.
+  function automatic bit preload(string path, int address, logic [63:0] data);
+    poke_t poke;
+    poke.macro_id = find_macro(path);
+    if (poke.macro_id < 0) return 0;
+    poke.address = address;
+    poke.mask = data;
+    poke.preload = 1;
+    pokes.push_back(poke);
+    poke_count++;
+    return 1;
+  endfunction
+
+  // Hands the model its pending requests and removes them from the list.
+  function automatic int take_pokes(int macro_id, output poke_t taken[$]);
+    poke_t kept[$];
+    taken.delete();
+    foreach (pokes[i]) begin
+      if (pokes[i].macro_id == macro_id) taken.push_back(pokes[i]);
+      else kept.push_back(pokes[i]);
+    end
+    pokes = kept;
+    poke_count = pokes.size();
+    return taken.size();
+  endfunction
+
+endpackage

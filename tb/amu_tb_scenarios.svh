@@ -1,0 +1,746 @@
+  // GROUPS SET UP BY set_up_tables
+  localparam int GROUP_16 = 5;
+  localparam int GROUP_9 = 69;
+  localparam int GROUP_4 = 85;
+  localparam int GROUP_3 = 101;
+  localparam int GROUP_1 = 117;
+
+  task automatic use_groups(int groups[$]);
+    loaded_groups = groups;
+  endtask
+
+  // A random address whose set no atomic in flight or in the list uses, so
+  // that atomics whose responses are held never fill a set
+  function automatic logic [47:0] free_set_address(logic [47:0] taken[$]);
+    logic [47:0] address;
+    bit clash;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      address = random_address();
+      clash = 0;
+      foreach (taken[i]) clash = clash || set_of(line_of(taken[i])) == set_of(line_of(address));
+      foreach (model.by_context[key]) clash = clash || model.by_context[key].set == set_of(line_of(address));
+      if (!clash) break;
+    end
+    return address;
+  endfunction
+
+  // Sends count atomics to the given group and waits until all are expanded
+  task automatic send_batch(int count, int group, output amu_model_pkg::atomic_c batch[$],
+                            input logic [47:0] addresses[$] = {});
+    logic [15:0] contexts[$];
+    logic [15:0] context_id;
+    amu_model_pkg::atomic_c atomic;
+    logic [47:0] chosen[$];
+    batch.delete();
+    for (int i = 0; i < count; i++) chosen.push_back(i < addresses.size() ? addresses[i] : free_set_address(chosen));
+    for (int i = 0; i < count; i++) begin
+      send_atomic(pick(0, 2), loaded_formats[pick(0, loaded_formats.size() - 1)], group, chosen[i], context_id);
+      contexts.push_back(context_id);
+    end
+    foreach (contexts[i]) begin
+      wait_allocated(contexts[i], atomic);
+      if (atomic == null) return;
+      batch.push_back(atomic);
+    end
+    foreach (batch[i]) wait_expanded(batch[i]);
+  endtask
+
+  task automatic release_all_held();
+    foreach (held[i]) release_one(held[i], pick(0, 3), amu_bench_pkg::edge_number + pick(2, 10));
+    held.delete();
+  endtask
+
+  task automatic wait_batch(amu_model_pkg::atomic_c batch[$]);
+    foreach (batch[i]) wait_completed(batch[i]);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint start_count;
+    longint start_edge;
+    longint figure;
+    set_up_tables(1);
+    use_groups('{GROUP_16, GROUP_16 + 16, GROUP_16 + 32, GROUP_16 + 48});
+    delay_min = 2;
+    delay_max = 20;
+    cpl_return_max = 3;
+    random_traffic(400);
+    start_count = mreq_count;
+    start_edge = amu_bench_pkg::edge_number;
+    random_traffic(2000);
+    figure = (mreq_count - start_count) * 1000 / (amu_bench_pkg::edge_number - start_edge);
+    $display("FIGURE member_requests_per_kcycle %0d", figure);
+    if (figure < 950) fail($sformatf("member requests %0d per 1000 cycles, below 950", figure));
+    use_groups('{GROUP_16, GROUP_9, GROUP_4, GROUP_3, GROUP_1, GROUP_16 + 16});
+    random_traffic(600);
+  endtask
+
+  // BURST
+  task automatic burst_once(bit spread, inout longint responses, inout longint cycles);
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken [4][$];
+    longint base;
+    longint first;
+    longint last;
+    bit partitions [4];
+    logic [47:0] addresses[$];
+
+    // With two ways a set reaches only the partitions of its bit 1
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] set;
+      int target;
+      set = $urandom;
+      target = (model.last_partition + 1 + i) % 4;
+      if (WAYS_USED == 2) set[1] = target[1];
+      addresses.push_back(address_in_set(set));
+    end
+    send_batch(4, GROUP_16 + 16 * pick(0, 3), batch, addresses);
+    if (batch.size() != 4) return;
+    foreach (batch[i]) begin
+      if (partitions[batch[i].tag / 256]) fail("burst atomics share a partition");
+      partitions[batch[i].tag / 256] = 1;
+      take_held(batch[i], taken[i]);
+    end
+    for (int link = 0; link < 4; link++) response_edges[link].delete();
+    base = amu_bench_pkg::edge_number + 2;
+    for (int link = 0; link < 4; link++) begin
+      for (int atomic = 0; atomic < 4; atomic++) begin
+        for (int member = 0; member < 16; member++) begin
+          if (!spread && atomic == link) release_one(taken[atomic][member], link, base);
+          if (spread && member / 4 == link) release_one(taken[atomic][member], link, base);
+        end
+      end
+    end
+    wait_batch(batch);
+    first = 1 << 40;
+    last = 0;
+    for (int link = 0; link < 4; link++) begin
+      for (int i = 0; i < response_edges[link].size(); i++) begin
+        if (response_edges[link][i] < first) first = response_edges[link][i];
+        if (response_edges[link][i] > last) last = response_edges[link][i];
+      end
+    end
+    responses += 64;
+    cycles += last - first + 1;
+  endtask
+
+  task automatic run_burst();
+    longint responses;
+    longint cycles;
+    set_up_tables();
+    hold_responses = 1;
+    responses = 0;
+    cycles = 0;
+    repeat (16) burst_once(0, responses, cycles);
+    $display("FIGURE responses_per_kcycle %0d", responses * 1000 / cycles);
+    if (responses * 1000 / cycles < 3800) fail($sformatf("burst absorbed %0d responses in %0d cycles", responses, cycles));
+    responses = 0;
+    cycles = 0;
+    repeat (6) burst_once(1, responses, cycles);
+    $display("FIGURE responses_spread_per_kcycle %0d", responses * 1000 / cycles);
+    hold_responses = 0;
+  endtask
+
+  // LATENCY PROBE
+  function automatic longint first_write(string path, int row, longint from_edge);
+    amu_bench_pkg::access_t accesses[$];
+    if (!amu_bench_pkg::archive.exists(path)) return -1;
+    accesses = amu_bench_pkg::archive[path];
+    foreach (accesses[i]) begin
+      if (accesses[i].write && accesses[i].address == row && accesses[i].edge_number >= from_edge) return accesses[i].edge_number;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_latency();
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken[$];
+    longint hazard_worst;
+    longint writeback_worst;
+    longint base;
+    longint entry_edge;
+    longint write_edge;
+    int partition;
+    int row;
+    set_up_tables();
+    hold_responses = 1;
+    hazard_worst = 0;
+    writeback_worst = 0;
+    amu_bench_pkg::keep_records = 1;
+    for (int probe = 0; probe < 6; probe++) begin
+      wait_core(40);
+      amu_bench_pkg::archive.delete();
+      send_batch(1, GROUP_3, batch);
+      if (batch.size() != 1) break;
+      if (batch[0].decision_edge - batch[0].header_edge > hazard_worst) hazard_worst = batch[0].decision_edge - batch[0].header_edge;
+      take_held(batch[0], taken);
+      base = amu_bench_pkg::edge_number + 4;
+      foreach (taken[i]) release_one(taken[i], probe % 4, base + 30 * i);
+      wait_completed(batch[0]);
+      partition = batch[0].tag / 256;
+      row = batch[0].tag % 256;
+      for (int arrival = 0; arrival < 2; arrival++) begin
+        entry_edge = batch[0].responses[arrival].edge_number + 3;
+        for (int macro = 0; macro < 5; macro++) begin
+          string path;
+          path = macro < 4 ? $sformatf("u_collect%0d.u_data%0d", partition, macro) : $sformatf("u_collect%0d.u_check", partition);
+          write_edge = first_write(path, row, entry_edge);
+          if (write_edge < 0 || write_edge > entry_edge + 20) begin
+            fail($sformatf("no write of arrival %0d into %s row %0d", arrival, path, row));
+          end else if (write_edge - entry_edge > writeback_worst) begin
+            writeback_worst = write_edge - entry_edge;
+          end
+        end
+      end
+    end
+    amu_bench_pkg::keep_records = 0;
+    hold_responses = 0;
+    $display("FIGURE hazard_latency_cycles %0d", hazard_worst);
+    $display("FIGURE writeback_latency_cycles %0d", writeback_worst);
+    if (hazard_worst > 4) fail($sformatf("hazard latency %0d cycles, above 4", hazard_worst));
+    if (writeback_worst > 7) fail($sformatf("write-back latency %0d cycles, above 7", writeback_worst));
+  endtask
+
+  // FORWARDING
+  task automatic run_forwarding();
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken[$];
+    pending_c order[$];
+    longint base;
+    set_up_tables();
+    hold_responses = 1;
+
+    // same tag at every gap, on one link and then alternating two links
+    for (int gap = 1; gap <= 7; gap++) begin
+      for (int layout = 0; layout < 2; layout++) begin
+        send_batch(1, layout == 0 ? GROUP_16 : GROUP_9, batch);
+        if (batch.size() != 1) return;
+        take_held(batch[0], taken);
+        base = amu_bench_pkg::edge_number + 3;
+        foreach (taken[i]) release_one(taken[i], layout == 0 ? gap % 4 : (i + gap) % 2, base + gap * i);
+        wait_completed(batch[0]);
+      end
+    end
+
+    // two tags per partition, interleaved on one link with random gaps, so
+    // reads of one tag hold the port while the other tag's writes queue
+    for (int round = 0; round < 6; round++) begin
+      pending_c per_partition [4][$];
+      send_batch(8, round % 2 == 0 ? GROUP_9 : GROUP_16, batch);
+      if (batch.size() != 8) return;
+      foreach (batch[i]) begin
+        take_held(batch[i], taken);
+        foreach (taken[j]) per_partition[batch[i].tag / 256].push_back(taken[j]);
+      end
+      base = amu_bench_pkg::edge_number + 3;
+      for (int partition = 0; partition < 4; partition++) begin
+        longint due;
+        per_partition[partition].shuffle();
+        due = base;
+        for (int i = 0; i < per_partition[partition].size(); i++) begin
+          release_one(per_partition[partition][i], round >= 4 ? pick(0, 3) : partition, due);
+          due += pick(0, 3);
+        end
+      end
+      wait_batch(batch);
+    end
+    hold_responses = 0;
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken [$][$];
+    logic [47:0] addresses[$];
+    set_up_tables();
+    hold_responses = 1;
+    mreq_return_min = 1;
+    mreq_return_max = 30;
+    ingress_percent = 40;
+    for (int i = 0; i < 96; i++) addresses.push_back(free_set_address(addresses));
+    send_batch(96, GROUP_3, batch, addresses);
+    if (batch.size() != 96) return;
+    foreach (batch[i]) begin
+      pending_c one[$];
+      take_held(batch[i], one);
+      taken.push_back(one);
+    end
+
+    // distinct tags back to back in every partition, completions held off
+    cpl_hold_until = amu_bench_pkg::edge_number + 2000;
+    cpl_return_max = 8;
+    rsp_percent = 60;
+    for (int member = 0; member < 3; member++) begin
+      foreach (taken[i]) release_one(taken[i][member], i % 4, amu_bench_pkg::edge_number + 2);
+    end
+    wait_core(2000);
+    if (cpl_count > 2) fail($sformatf("%0d completions passed 2 credits", cpl_count));
+    wait_batch(batch);
+
+    // the same lines again: every hazard entry and tag must have come back
+    hold_responses = 0;
+    rsp_percent = 80;
+    send_batch(96, GROUP_4, batch, addresses);
+    wait_batch(batch);
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    amu_model_pkg::atomic_c old_atomics[$];
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken[$];
+    logic [47:0] addresses[$];
+    logic [15:0] context_id;
+    set_up_tables();
+    delay_min = 2;
+    delay_max = 40;
+    random_traffic(500);
+
+    // mid traffic: long member delays, the last atomics' responses held
+    delay_min = 100;
+    delay_max = 600;
+    random_traffic(200);
+    hold_responses = 1;
+    random_traffic(150);
+    foreach (model.by_context[key]) begin
+      if (model.by_context[key].allocated) addresses.push_back(model.by_context[key].address);
+    end
+    core_reset(80.0 + pick(0, 200), 0, 8);
+    hold_responses = 0;
+    delay_min = 2;
+    delay_max = 20;
+    send_random(context_id);
+    wait_started();
+    check_counters();
+
+    // new atomics on the tags of the discarded ones, with old responses arriving among them
+    send_batch(addresses.size() < 24 ? addresses.size() : 24, GROUP_9, batch, addresses);
+    foreach (held[i]) release_one(held[i], pick(0, 3), amu_bench_pkg::edge_number + pick(2, 200));
+    held.delete();
+    wait_batch(batch);
+    drain();
+    check_counters();
+
+    // two core resets before a slow member answers
+    hold_responses = 1;
+    send_batch(1, GROUP_16, batch);
+    take_held(batch[0], taken);
+    for (int i = 0; i < 10; i++) release_one(taken[i], pick(0, 3), amu_bench_pkg::edge_number + 2);
+    wait_core(30);
+    hold_responses = 0;
+    core_reset(80.0, 0, 8);
+    wait_core(150);
+    core_reset(80.0, 0, 8);
+    wait_core(300);
+    for (int i = 10; i < 16; i++) release_one(taken[i], pick(0, 3), amu_bench_pkg::edge_number + pick(2, 100));
+    wait_started();
+    drain();
+    check_counters();
+
+    // formats and groups kept across a core reset, first atomic at the first credit
+    use_groups('{GROUP_16, GROUP_9, GROUP_3});
+    loaded_formats = '{2, 3};
+    random_traffic(400);
+    core_reset(80.0, 0, 8);
+    send_random(context_id);
+    send_random(context_id);
+    wait_started();
+    check_formats();
+    random_traffic(600);
+  endtask
+
+  // RING
+  task automatic ring_read_back_group(int group);
+    int status;
+    logic [63:0] data;
+    for (int word = 0; word < 4; word++) begin
+      ring_do(RING_GROUP_READ, {group[7:0], word[1:0]}, 64'($urandom), status, data);
+      if (status != RING_OK) fail($sformatf("group word read %0d.%0d answered with status %0d", group, word, status));
+      else if (data != model.group_word(group, word)) begin
+        fail($sformatf("group word %0d.%0d reads %h, expected %h", group, word, data, model.group_word(group, word)));
+      end
+    end
+  endtask
+
+  task automatic ring_check_bad(logic [9:0] address);
+    int status;
+    logic [63:0] data;
+    ring_do(RING_REGISTER_READ, address, 0, status, data);
+    if (status != RING_BAD_ADDRESS) fail($sformatf("register %h answered with status %0d, not bad address", address, status));
+  endtask
+
+  // One command, a reset of the kind given offset ring cycles after it, and the read-back
+  task automatic ring_reset_case(int offset, bit core);
+    ring_command_c command;
+    int status;
+    logic [63:0] data;
+    logic [63:0] old_word;
+    int group;
+    int word;
+    group = core ? 200 : 201;
+    word = offset % 4;
+    old_word = model.group_word(group, word);
+    command = new();
+    if (offset % 3 == 2) begin
+      command.command = RING_REGISTER_READ;
+      command.address = REG_STATUS;
+    end else begin
+      command.command = RING_GROUP_WRITE;
+      command.address = {group[7:0], word[1:0]};
+    end
+    command.data = {$urandom, $urandom};
+    ring_issue(command);
+    while (command.sent_time == 0 && !command.done) @(posedge clk_ring);
+    #(20.0 * offset + pick(0, 19));
+    if (core) core_reset(80.0, 0, 0);
+    else ring_reset(80.0);
+    ring_wait(command);
+    if (verbose) begin
+      $display("%t reset case offset %0d core %0d: command %0d sent %t status %0d in place %0d, old %h new %h",
+               $realtime, offset, core, command.command, command.sent_time, command.status, command.in_place,
+               old_word, command.data);
+    end
+    if (core && command.status < 0) fail("ring command lost in a core reset");
+    if (command.command == RING_GROUP_WRITE && command.status == RING_OK) model.write_group_word(group, word, command.data);
+    if (core) wait_started();
+    else wait_core(200);
+    ring_do(RING_GROUP_READ, {group[7:0], word[1:0]}, 0, status, data);
+    if (status != RING_OK) begin
+      fail($sformatf("read-back after reset answered with status %0d", status));
+    end else if (command.command == RING_GROUP_WRITE && (command.status < 0 || (command.status == RING_IN_RESET && !command.in_place))
+                 && (data == command.data || data == old_word)) begin
+      model.write_group_word(group, word, data);
+    end else if (data != model.group_word(group, word)) begin
+      fail($sformatf("reset %0d ring cycles into a command: word %0d.%0d reads %h, expected %h (command status %0d)",
+                     offset, group, word, data, model.group_word(group, word), command.status));
+    end
+  endtask
+
+  task automatic run_ring();
+    int groups [6] = '{0, 17, 128, 200, 201, 255};
+    ring_command_c first;
+    ring_command_c second;
+    set_up_tables(1);
+
+    // group table words and lane formats, loaded and read back
+    foreach (groups[i]) begin
+      set_group(groups[i], pick(1, 16), 1);
+      ring_load_group(groups[i]);
+    end
+    foreach (groups[i]) ring_read_back_group(groups[i]);
+    load_format(7, $urandom);
+    check_formats();
+    ring_check_bad(10'h008);
+    ring_check_bad(10'h0ff);
+    ring_check_bad(10'h107);
+    ring_check_bad(10'h3ff);
+
+    // a second command while the unit holds one is answered busy
+    first = new();
+    first.command = RING_REGISTER_READ;
+    first.address = REG_STATUS;
+    second = new();
+    second.command = RING_GROUP_READ;
+    second.address = {8'd17, 2'd1};
+    ring_issue(first);
+    ring_issue(second, 1);
+    ring_wait(first);
+    ring_wait(second);
+    if (first.status != RING_OK || first.read_data != 64'd3) fail("status register read under the busy test failed");
+    if (second.status != RING_BUSY || !second.in_place) fail($sformatf("second command answered with status %0d", second.status));
+
+    // group words written by the ring while atomics read the table
+    fork
+      random_traffic(1500);
+      begin
+        for (int i = 0; i < 6; i++) begin
+          set_group(128, pick(0, 16), 1);
+          ring_load_group(128);
+          ring_read_back_group(128);
+        end
+      end
+    join
+
+    // each reset alone, at its minimum length, in each ring cycle of a command's
+    // transfer (about seven), the ring reset among atomics that it must not touch
+    fork
+      random_traffic(1500);
+      for (int offset = 0; offset < 10; offset++) ring_reset_case(offset, 0);
+    join
+    for (int offset = 0; offset < 10; offset++) ring_reset_case(offset, 1);
+    foreach (groups[i]) ring_read_back_group(groups[i]);
+    check_formats();
+  endtask
+
+  // ECC
+  task automatic run_ecc();
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c follow[$];
+    pending_c taken[$];
+    logic [47:0] address;
+    int partition;
+    int row;
+    int word;
+    int first_bit;
+    int second_bit;
+    bit ok;
+    set_up_tables();
+    hold_responses = 1;
+    for (int round = 0; round < 32; round++) begin
+      int kind;
+      int gap;
+      int gaps [8] = '{1, 2, 3, 4, 5, 6, 7, 40};
+      kind = round % 4;
+      gap = gaps[round / 4];
+      address = random_address();
+      send_batch(1, GROUP_9, batch, '{address});
+      if (batch.size() != 1) return;
+      take_held(batch[0], taken);
+      partition = batch[0].tag / 256;
+      row = batch[0].tag % 256;
+      release_one(taken[0], pick(0, 3), amu_bench_pkg::edge_number + 2);
+      wait_core(40);
+
+      // error in the row that the middle arrival reads
+      word = pick(0, 3);
+      first_bit = pick(0, 63);
+      second_bit = (first_bit + pick(1, 63)) % 64;
+      case (kind)
+        0: ok = amu_bench_pkg::inject($sformatf("u_collect%0d.u_data%0d", partition, word), row, 64'd1 << first_bit);
+        1: ok = amu_bench_pkg::inject($sformatf("u_collect%0d.u_check", partition), row, 64'd1 << (8 * word + first_bit % 8));
+        2: ok = amu_bench_pkg::inject($sformatf("u_collect%0d.u_data%0d", partition, word), row,
+                                     (64'd1 << first_bit) | (64'd1 << second_bit));
+        default: begin
+          ok = amu_bench_pkg::inject($sformatf("u_collect%0d.u_data%0d", partition, word), row, 64'd1 << first_bit);
+          ok = ok && amu_bench_pkg::inject($sformatf("u_collect%0d.u_check", partition), row, 64'd1 << (8 * word + first_bit % 8));
+        end
+      endcase
+      if (!ok) fail("data macro model missing");
+      if (kind < 2) model.ecc_corrected++;
+      else begin
+        model.ecc_uncorrected++;
+        batch[0].poison_expected = 1;
+      end
+      // the middle arrival reads the row, the later ones take its value forwarded at the gap
+      for (int i = 1; i < taken.size(); i++) release_one(taken[i], 0, amu_bench_pkg::edge_number + 2 + gap * (i - 1));
+      wait_completed(batch[0]);
+
+      // later atomics to the same set come back to this tag with poison cleared
+      if (kind >= 2) begin
+        for (int again = 0; again < 4; again++) begin
+          send_batch(1, GROUP_4, follow, '{address_in_set(batch[0].set)});
+          if (follow.size() != 1) return;
+          take_held(follow[0], taken);
+          foreach (taken[i]) release_one(taken[i], 0, amu_bench_pkg::edge_number + 2 + i);
+          wait_completed(follow[0]);
+        end
+      end
+    end
+    hold_responses = 0;
+  endtask
+
+  // HAZARD
+  task automatic run_hazard();
+    amu_model_pkg::atomic_c first[$];
+    amu_model_pkg::atomic_c second[$];
+    amu_model_pkg::atomic_c later;
+    pending_c taken[$];
+    logic [47:0] address;
+    logic [47:0] other;
+    logic [15:0] context_id;
+    logic [15:0] later_context;
+    longint responses;
+    longint cycles;
+    set_up_tables();
+    hold_responses = 1;
+
+    // the two halves of one line: serialized, and a later atomic waits behind them
+    for (int round = 0; round < 4; round++) begin
+      address = random_address() & ~48'h3f;
+      send_batch(1, GROUP_3, first, '{address});
+      send_atomic(0, 0, GROUP_3, address | 48'h20, context_id);
+      send_atomic(1, 0, GROUP_1, random_address(), later_context);
+      wait_core(100);
+      if (model.by_context[context_id].allocated) fail("second half of a line allocated while the first is in flight");
+      if (model.by_context[later_context].allocated) fail("atomic allocated ahead of a held one");
+      take_held(first[0], taken);
+      foreach (taken[i]) release_one(taken[i], 0, amu_bench_pkg::edge_number + 2 + i);
+      wait_allocated(context_id, later);
+      if (later != null && later.decision_edge - first[0].completion_edge > 8) begin
+        fail($sformatf("held atomic decided %0d cycles after the completion that freed it",
+                       later.decision_edge - first[0].completion_edge));
+      end
+      wait_allocated(later_context, later);
+      hold_responses = 0;
+      release_all_held();
+      drain();
+      hold_responses = 1;
+    end
+
+    // lines that differ only in the stored bits: not serialized
+    for (int round = 0; round < 4; round++) begin
+      address = random_address() & ~48'h3f;
+      other = address ^ (48'h0101 << 6);
+      send_batch(1, GROUP_3, first, '{address});
+      send_batch(1, GROUP_3, second, '{other});
+      if (first.size() == 1 && second.size() == 1 && first[0].set != second[0].set) fail("bench built lines in different sets");
+      take_held(first[0], taken);
+      foreach (taken[i]) release_one(taken[i], 1, amu_bench_pkg::edge_number + 2 + i);
+      take_held(second[0], taken);
+      foreach (taken[i]) release_one(taken[i], 2, amu_bench_pkg::edge_number + 2 + i);
+      wait_batch(first);
+      wait_batch(second);
+    end
+
+    // a full set holds the fifth atomic and everything behind it
+    for (int round = 0; round < 3; round++) begin
+      logic [7:0] set;
+      logic [47:0] lines[$];
+      set = $urandom;
+      for (int i = 0; i < WAYS_USED; i++) lines.push_back(address_in_set(set));
+      send_batch(WAYS_USED, GROUP_4, first, lines);
+      send_atomic(2, 0, GROUP_1, address_in_set(set), context_id);
+      send_atomic(2, 0, GROUP_1, random_address(), later_context);
+      wait_core(150);
+      if (model.by_context[context_id].allocated) fail("atomic allocated into a full set");
+      if (model.by_context[later_context].allocated) fail("atomic allocated ahead of one held by a full set");
+      for (int i = 0; i < WAYS_USED; i++) begin
+        take_held(first[i], taken);
+        foreach (taken[j]) release_one(taken[j], i, amu_bench_pkg::edge_number + 2 + 60 * i + j);
+      end
+      wait_allocated(later_context, later);
+      hold_responses = 0;
+      release_all_held();
+      drain();
+      hold_responses = 1;
+    end
+
+    // bursts on random addresses reach four partitions
+    responses = 0;
+    cycles = 0;
+    repeat (6) burst_once(0, responses, cycles);
+    hold_responses = 0;
+    random_traffic(1500);
+  endtask
+
+  // MALFORMED
+  task automatic send_header(logic [3:0] opcode, logic [11:0] group, logic [47:0] address);
+    logic [15:0] context_id;
+    send_atomic(opcode, pick(0, 4), group, address, context_id);
+  endtask
+
+  task automatic run_malformed();
+    amu_model_pkg::atomic_c blocker[$];
+    amu_model_pkg::atomic_c empty;
+    pending_c taken[$];
+    logic [47:0] address;
+    logic [15:0] context_id;
+    logic [15:0] empty_context;
+    set_up_tables();
+    set_group(250, 0);
+    preload_group(250);
+    use_groups('{GROUP_16, GROUP_9, GROUP_3, GROUP_1, 250});
+
+    // each fault alone and together, among valid traffic
+    for (int opcode = 3; opcode < 16; opcode++) send_header(opcode, GROUP_3, random_address());
+    send_header(0, 256, random_address());
+    send_header(1, 12'hfff, random_address());
+    send_header(2, 300, random_address());
+    send_header(0, GROUP_3, random_address() | 48'h1);
+    send_header(1, GROUP_3, random_address() | 48'h10);
+    send_header(2, GROUP_3, random_address() | 48'h1f);
+    send_header(5, 256, random_address());
+    send_header(0, 256, random_address() | 48'h4);
+    send_header(15, 4095, random_address() | 48'h1f);
+    send_header(3, GROUP_3, random_address() | 48'h8);
+    send_header(0, 250, random_address());
+    random_traffic(400);
+    for (int i = 0; i < 40; i++) begin
+      case (pick(0, 3))
+        0: send_header(pick(3, 15), GROUP_16, random_address());
+        1: send_header(pick(0, 2), pick(256, 4095), random_address());
+        2: send_header(pick(0, 2), GROUP_9, random_address() | 48'(pick(1, 31)));
+        default: send_header(pick(0, 2), 250, random_address());
+      endcase
+      random_traffic(pick(0, 20));
+    end
+    drain();
+
+    // a malformed atomic never waits on the hazard table; an empty group does
+    hold_responses = 1;
+    address = random_address() & ~48'h3f;
+    send_batch(1, GROUP_3, blocker, '{address});
+    send_atomic(7, 0, GROUP_3, address, context_id);
+    send_atomic(0, 0, 1000, address, context_id);
+    send_atomic(1, 0, GROUP_3, address | 48'h21, context_id);
+    send_atomic(2, 0, 250, address | 48'h20, empty_context);
+    wait_core(200);
+    if (model.outstanding() != 2) fail("malformed atomics waited behind an atomic to their line");
+    if (model.by_context[empty_context].allocated) fail("empty-group atomic passed an atomic to its line");
+    take_held(blocker[0], taken);
+    foreach (taken[i]) release_one(taken[i], 0, amu_bench_pkg::edge_number + 2 + i);
+    hold_responses = 0;
+    wait_allocated(empty_context, empty);
+    release_all_held();
+    drain();
+  endtask
+
+  // RESETS
+  task automatic check_credits_kept();
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c singles[$];
+    mreq_hold_until = 1 << 40;
+    cpl_hold_until = 1 << 40;
+    send_batch(1, GROUP_16, batch);
+    mreq_hold_until = 0;
+    send_batch(15, GROUP_1, singles);
+    wait_batch(batch);
+    wait_batch(singles);
+    cpl_hold_until = 0;
+  endtask
+
+  task automatic run_resets();
+    ring_command_c command;
+    logic [15:0] context_id;
+    set_up_tables();
+    delay_min = 2;
+    delay_max = 60;
+    for (int round = 0; round < 9; round++) begin
+      int kind;
+      kind = round % 3;
+      random_traffic(pick(50, 400));
+      command = new();
+      command.command = RING_REGISTER_READ;
+      command.address = REG_COMPLETED;
+      fork
+        random_traffic(pick(200, 600));
+        begin
+          ring_issue(command);
+          #(pick(0, 300));
+          if (kind == 1) ring_reset(80.0);
+          else core_reset(80.0, kind == 2, 8);
+        end
+      join
+      ring_wait(command);
+      if (kind == 1) begin
+        wait_core(200);
+      end else begin
+        send_random(context_id);
+        wait_started();
+        check_link_credits();
+        check_credits_kept();
+      end
+      check_counters();
+      check_formats();
+    end
+    drain();
+  endtask
+
+  // FOUR-STATE CHECK
+  task automatic run_xcheck();
+    set_up_tables();
+    random_traffic(300);
+    core_reset(80.0, 0, 4);
+    wait_started();
+    random_traffic(200);
+  endtask
