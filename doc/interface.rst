@@ -461,7 +461,8 @@ port                   dir    width  function
 
 The top launches a response into its output register only in a cycle in which
 ``rsp_ready`` is high, and the partition accepts every response that arrives. The
-partition lowers ``rsp_ready`` while the free entries of its write buffer or of its
-completion buffer are no more than the responses past the ready point (the top's output
-register and stages C0 to C5). A completion transfers in a cycle with both ``cpl_valid``
+partition registers ``rsp_ready``. It loads the register low while the free entries of its
+write buffer or of its completion buffer, less one, are no more than the responses past the
+ready point (the top's output register and stages C0 to C5). The spare entry covers the
+response that reaches C6 in the cycle in which the register is loaded. A completion transfers in a cycle with both ``cpl_valid``
 and ``cpl_ready`` high. ``open`` is accepted in every cycle.
