@@ -58,8 +58,9 @@ module amu_collect
   end
 
   // INPUT REGISTERS
-  logic         c0_valid;
-  logic [7:0]   c0_index;
+  logic                  c0_valid;
+  logic [7:0]            c0_index;
+  logic [ENTRY_BITS-1:0] c0_entry;
   logic [255:0] c0_data;
   logic         opening_valid;
   logic [7:0]   opening_index;
@@ -85,6 +86,7 @@ module amu_collect
 
   always_ff @(posedge clk_core) begin
     c0_index <= rsp_index;
+    c0_entry <= rsp_index[ENTRY_BITS-1:0];
     c0_data <= rsp_data;
     opening_index <= open_index;
     opening_opcode <= open_opcode;
@@ -132,10 +134,11 @@ module amu_collect
   logic [15:0]  c3_codes;
   logic [15:0]  c3_context;
   logic         c3_poison;
-  logic [3:1]   c3_gap;
+  logic         c3_read;
+  logic         c3_follow;
+  logic [LANES-1:0] c3_follow_lane;
   logic [255:0] c3_accumulated;
-  logic         c3_single;
-  logic         c3_double;
+  logic [31:0]  c3_syndrome;
 
   logic         c4_valid;
   logic [7:0]   c4_index;
@@ -143,6 +146,8 @@ module amu_collect
   logic         c4_last;
   logic [15:0]  c4_context;
   logic         c4_poison;
+  logic         c4_single;
+  logic         c4_double;
 
   logic         c5_valid;
   logic [7:0]   c5_index;
@@ -184,7 +189,7 @@ module amu_collect
     .open_format   (opening_format),
     .open_count    (opening_count),
     .open_context  (opening_context),
-    .read_index    (c0_index[ENTRY_BITS-1:0]),
+    .read_index    (c0_entry),
     .read_open     (context_open),
     .read_started  (context_started),
     .read_last     (context_last),
@@ -193,8 +198,8 @@ module amu_collect
     .read_format   (context_format),
     .read_context  (context_requester),
     .arrival_valid (live),
-    .poison_valid  (c3_double),
-    .poison_index  (c3_index[ENTRY_BITS-1:0])
+    .poison_valid  (c4_double),
+    .poison_index  (c4_index[ENTRY_BITS-1:0])
   );
 
   amu_collect_formats u_formats (
@@ -296,36 +301,31 @@ module amu_collect
   end
 
   // C3 CORRECTION
+  // Gaps 2 and 3 are copied here from C4 and C5, which hold those values one cycle before the
+  // compare, so the compare itself only chooses between its own result and this register.
   logic [255:0] corrected;
-  logic [3:0]   word_single;
-  logic [3:0]   word_double;
-  logic         single_error;
-  logic         double_error;
+  logic [31:0]  syndrome;
 
   for (genvar word = 0; word < 4; word++) begin : g_correct
     amu_ecc_correct u_correct (
       .data           (c2_value[64 * word +: 64]),
       .check          (c2_check[8 * word +: 8]),
       .corrected_data (corrected[64 * word +: 64]),
-      .single_error   (word_single[word]),
-      .double_error   (word_double[word])
+      .syndrome       (syndrome[8 * word +: 8])
     );
   end
-
-  assign single_error = c2_valid && c2_read && (|word_single);
-  assign double_error = c2_valid && c2_read && (|word_double);
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
       c3_valid <= 1'b0;
-      c3_gap <= '0;
-      c3_single <= 1'b0;
-      c3_double <= 1'b0;
+      c3_read <= 1'b0;
+      c3_follow <= 1'b0;
+      c3_follow_lane <= '0;
     end else begin
       c3_valid <= c2_valid;
-      c3_gap <= c2_gap[3:1];
-      c3_single <= single_error;
-      c3_double <= double_error;
+      c3_read <= c2_valid && c2_read;
+      c3_follow <= c2_gap[1];
+      c3_follow_lane <= {LANES{c2_gap[1]}};
     end
   end
 
@@ -337,31 +337,23 @@ module amu_collect
     c3_opcode <= c2_opcode;
     c3_codes <= c2_codes;
     c3_context <= c2_context;
-    c3_poison <= c2_poison || (c2_gap[4] && c6_poison) || double_error;
-    c3_accumulated <= c2_read ? corrected : (c2_gap[4] ? c6_data : c2_value);
+    c3_syndrome <= syndrome;
+    c3_poison <= c2_poison || (c2_gap[2] && c4_poison) || (c2_gap[3] && c5_poison) || (c2_gap[4] && c6_poison);
+    c3_accumulated <= c2_read ? corrected : (c2_gap[2] ? c4_data : (c2_gap[3] ? c5_data : (c2_gap[4] ? c6_data : c2_value)));
   end
 
   // C4 COMPARE-SELECT
-  // C4 feeding its own input is the one single-cycle loop of the partition.
+  // C4 feeding its own input is the one single-cycle loop of the partition. Its select has one
+  // register copy per lane to keep a wide buffer tree out of the loop.
   logic [255:0] source;
-  logic         source_poison;
   logic [255:0] combined;
+  logic [3:0]   word_single;
+  logic [3:0]   word_double;
+  logic         single_error;
+  logic         double_error;
 
-  always_comb begin
-    source = c3_accumulated;
-    source_poison = 1'b0;
-    if (c3_gap[3]) begin
-      source = c6_data;
-      source_poison = c6_poison;
-    end
-    if (c3_gap[2]) begin
-      source = c5_data;
-      source_poison = c5_poison;
-    end
-    if (c3_gap[1]) begin
-      source = c4_data;
-      source_poison = c4_poison;
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+    assign source[32 * lane +: 32] = c3_follow_lane[lane] ? c4_data[32 * lane +: 32] : c3_accumulated[32 * lane +: 32];
   end
 
   amu_collect_combine u_combine (
@@ -373,11 +365,27 @@ module amu_collect
     .result      (combined)
   );
 
+  // ERROR CLASS
+  for (genvar word = 0; word < 4; word++) begin : g_classify
+    amu_ecc_classify u_classify (
+      .syndrome     (c3_syndrome[8 * word +: 8]),
+      .single_error (word_single[word]),
+      .double_error (word_double[word])
+    );
+  end
+
+  assign single_error = c3_read && (|word_single);
+  assign double_error = c3_read && (|word_double);
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
       c4_valid <= 1'b0;
+      c4_single <= 1'b0;
+      c4_double <= 1'b0;
     end else begin
       c4_valid <= c3_valid;
+      c4_single <= single_error;
+      c4_double <= double_error;
     end
   end
 
@@ -386,7 +394,7 @@ module amu_collect
     c4_data <= combined;
     c4_last <= c3_last;
     c4_context <= c3_context;
-    c4_poison <= c3_poison || source_poison;
+    c4_poison <= c3_poison || (c3_follow && c4_poison) || double_error;
   end
 
   // C5 ENCODE
@@ -573,8 +581,8 @@ module amu_collect
       cfg_uncorrected <= 1'b0;
       cfg_stale <= 1'b0;
     end else begin
-      cfg_corrected <= c3_single;
-      cfg_uncorrected <= c3_double;
+      cfg_corrected <= c4_single;
+      cfg_uncorrected <= c4_double;
       cfg_stale <= stale;
     end
   end

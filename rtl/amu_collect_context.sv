@@ -35,19 +35,41 @@ module amu_collect_context
   logic [1:0]            opcode [TAGS_PER_BANK];
   logic [2:0]            format [TAGS_PER_BANK];
   logic [15:0]           requester [TAGS_PER_BANK];
+
+  logic                  update_valid;
+  logic [ENTRY_BITS-1:0] update_index;
+  logic                  update_last;
+  logic [4:0]            update_remaining;
+  logic                  pending;
   logic [4:0]            read_remaining;
-  logic [4:0]            remaining_next;
 
   // READ
-  assign read_open = open_bits[read_index];
-  assign read_started = started[read_index];
+  // An arrival is written into the entry one cycle later, off the read path, so the read takes
+  // the pending update of its own entry from the update registers.
+  assign pending = update_valid && update_index == read_index;
+  assign read_open = pending ? !update_last : open_bits[read_index];
+  assign read_started = pending || started[read_index];
+  assign read_remaining = pending ? update_remaining : remaining[read_index];
+  assign read_last = read_remaining == 5'd1;
   assign read_poison = poison[read_index];
-  assign read_remaining = remaining[read_index];
   assign read_opcode = opcode[read_index];
   assign read_format = format[read_index];
   assign read_context = requester[read_index];
-  assign read_last = read_remaining == 5'd1;
-  assign remaining_next = read_remaining - 5'd1;
+
+  // PENDING ARRIVAL
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= arrival_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_index <= read_index;
+    update_last <= read_last;
+    update_remaining <= read_remaining - 5'd1;
+  end
 
   // OPEN BITS
   // An open overrides an arrival on the same entry, which the open timing rules out anyway.
@@ -57,7 +79,7 @@ module amu_collect_context
         open_bits[entry] <= 1'b0;
       end else if (open_valid && open_index == ENTRY_BITS'(entry)) begin
         open_bits[entry] <= 1'b1;
-      end else if (arrival_valid && read_last && read_index == ENTRY_BITS'(entry)) begin
+      end else if (update_valid && update_last && update_index == ENTRY_BITS'(entry)) begin
         open_bits[entry] <= 1'b0;
       end
     end
@@ -69,9 +91,9 @@ module amu_collect_context
       if (open_valid && open_index == ENTRY_BITS'(entry)) begin
         started[entry] <= 1'b0;
         remaining[entry] <= open_count;
-      end else if (arrival_valid && read_index == ENTRY_BITS'(entry)) begin
+      end else if (update_valid && update_index == ENTRY_BITS'(entry)) begin
         started[entry] <= 1'b1;
-        remaining[entry] <= remaining_next;
+        remaining[entry] <= update_remaining;
       end
     end
   end

@@ -1,18 +1,15 @@
-// Single-error correction and double-error detection of one 64-bit word of the data table.
+// Single-error correction of one 64-bit word of the data table.
 module amu_ecc_correct
   import amu_ecc_pkg::*;
 (
   input  logic [63:0] data,
   input  logic [7:0]  check,
   output logic [63:0] corrected_data,
-  output logic        single_error,
-  output logic        double_error
+  output logic [7:0]  syndrome
 );
 
   logic [7:0]  expected;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        check_bit_error;
 
   // SYNDROME
   amu_ecc_encode u_encode (
@@ -28,11 +25,5 @@ module amu_ecc_correct
   end
 
   assign corrected_data = data ^ flip;
-
-  // ERROR CLASS
-  // A syndrome of odd weight that matches no column is an uncorrectable multi-bit error.
-  assign check_bit_error = $onehot(syndrome);
-  assign single_error = (|flip) | check_bit_error;
-  assign double_error = (|syndrome) & !single_error;
 
 endmodule
