@@ -70,9 +70,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 470 [get_ports [concat scan_en test_mode $core_scan_in]]
+set_input_delay {*}$core_outside -max 471 [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-set_output_delay {*}$core_outside -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 471 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_outside -max 8000 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[16]}]

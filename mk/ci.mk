@@ -3,10 +3,12 @@ LEVEL ?= amu_collect
 PLACED_DEF = $(BUILD)/$(LEVEL)/flow/results/asap7/$(LEVEL)/base/3_6_place_repair_timing.def
 EARLY_INPUT_amu_collect = $(PLACED_DEF)
 EARLY_INPUT_amu := $(BUILD)/amu/synth/amu.v
+# The top's early run takes the partition as its RTL ports, since CI lays out no partition views
+EARLY_OPTIONS_amu := -D partition=rtl
 
 .PHONY: early
 early:
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL))
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) $(EARLY_OPTIONS_$(LEVEL))
 
 .PHONY: signoff-quick
 signoff-quick:

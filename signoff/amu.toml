@@ -1,5 +1,9 @@
-include = "signoff/amu.limits.toml"
+include = ["signoff/amu.limits.toml", "signoff/amu_partition_$partition.toml"]
 design = "designs/amu.json"
+
+# The partition's views exist once it has been laid out; before that (-D partition=rtl) it stands as its RTL ports
+[vars]
+partition = "views"
 
 [files]
 synth = "build/amu/synth/amu.v"
@@ -15,7 +19,21 @@ sdc = ["constraints/amu_func.sdc", "constraints/func_scan_off.sdc"]
 name = "shift"
 sdc = ["constraints/amu_shift.sdc"]
 
-# SHIFT PORT BUDGETS
+# PORT BUDGETS
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk_core", "clk_ring", "rst_core_n", "rst_ring_n", "test_mode"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -36,12 +54,6 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "amu_collect"
-lef = "build/amu_collect/views/amu_collect.lef"
-gds = "build/amu_collect/flow/results/asap7/amu_collect/base/6_final.gds"
-lib = { slow = "build/amu_collect/views/amu_collect_slow.lib", typical = "build/amu_collect/views/amu_collect_typical.lib", fast = "build/amu_collect/views/amu_collect_fast.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -1,0 +1,2 @@
+[[macro]]
+name = "amu_collect"
