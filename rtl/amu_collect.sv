@@ -46,7 +46,7 @@ module amu_collect
   // and stages C0 to C5. Each needs at most one write buffer and one completion buffer entry.
   localparam int IN_FLIGHT = 7;
   localparam int WRITE_DEPTH = 12;
-  localparam int COMPLETION_DEPTH = 10;
+  localparam int COMPLETION_DEPTH = 9;
   localparam int WRITE_COUNT_BITS = $clog2(WRITE_DEPTH + 1);
   localparam int COMPLETION_COUNT_BITS = $clog2(COMPLETION_DEPTH + 1);
 

@@ -2,7 +2,7 @@
 module amu_collect_completion
   import amu_pkg::*;
 #(
-  parameter  int DEPTH = 10,
+  parameter  int DEPTH = 9,
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
   localparam int QUEUE = DEPTH - 1,
   localparam int POINTER_BITS = $clog2(QUEUE)
