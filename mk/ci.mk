@@ -10,9 +10,13 @@ EARLY_OPTIONS_amu := -D partition=rtl
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) $(EARLY_OPTIONS_$(LEVEL))
 
+# Mutants join a level's quick checks once its bench passes
+QUICK_CHECKS_amu := lock,design,bench
+QUICK_CHECKS_amu_collect := lock,design,bench,mutants
+
 .PHONY: signoff-quick
 signoff-quick:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench
+	signoff run signoff/$(LEVEL).toml --only $(QUICK_CHECKS_$(LEVEL))
 
 # OWN CHECKS
 .PHONY: check-floorplan
