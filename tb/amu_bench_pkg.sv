@@ -11,9 +11,9 @@ package amu_bench_pkg;
     logic [63:0] data;
   } access_t;
 
-  longint edge_number;
-  bit idle_x;
-  bit keep_records;
+  longint edge_number = 0;
+  bit idle_x = 0;
+  bit keep_records = 0;
 
   string macro_path[$];
   access_t fresh[$];
@@ -28,7 +28,7 @@ package amu_bench_pkg;
   } poke_t;
 
   poke_t pokes[$];
-  int poke_count;
+  int poke_count = 0;
 
   // Reduces a model's %m to the instance path below the top, without the
   // kit macro: "amu_tb.dut.u_collect2.u_data1.u_macro" -> "u_collect2.u_data1".

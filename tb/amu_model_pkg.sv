@@ -5,9 +5,9 @@ package amu_model_pkg;
   import amu_pkg::*;
 
   // ERRORS
-  int error_count;
+  int error_count = 0;
   int error_limit = 5;
-  bit trace;
+  bit trace = 0;
 
   function automatic void fail(string message);
     error_count++;

@@ -101,20 +101,20 @@ module amu_tb;
   localparam int LINK_CPL = 2;
   localparam int LINK_RSP = 3;
 
-  bit neighbor_reset [7];
-  longint neighbor_release_edge [7];
-  longint now;
+  bit neighbor_reset [7] = '{default: 0};
+  longint neighbor_release_edge [7] = '{default: 0};
+  longint now = 0;
 
   // core reset as seen at the pin, in edges
-  bit core_pin_low;
-  bit ring_pin_low;
-  longint core_fall_edge;
-  longint core_rise_edge;
-  realtime core_fall_time;
-  realtime core_rise_time;
-  realtime ring_fall_time;
-  realtime ring_rise_time;
-  bit outputs_trusted;
+  bit core_pin_low = 0;
+  bit ring_pin_low = 0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
+  realtime ring_fall_time = 0;
+  realtime ring_rise_time = 0;
+  bit outputs_trusted = 0;
 
   initial begin
     rst_core_n = 1'b0;
@@ -135,35 +135,34 @@ module amu_tb;
 
   // INGRESS SENDER
   logic [255:0] ingress_queue[$];
-  int ingress_credits;
-  bit ingress_credit_pipe [2];
+  int ingress_credits = 0;
+  bit ingress_credit_pipe [2] = '{default: 0};
   int ingress_percent = 100;
-  longint first_req_credit_edge;
-  bit req_credit_seen;
+  bit req_credit_seen = 0;
 
   // MEMBER REQUEST RECEIVER
   int mreq_initial = 16;
-  int mreq_given;
-  longint mreq_granted;
-  longint mreq_received;
+  int mreq_given = 0;
+  longint mreq_granted = 0;
+  longint mreq_received = 0;
   longint mreq_return_at[$];
   int mreq_return_min = 1;
   int mreq_return_max = 1;
-  longint mreq_hold_until;
-  longint mreq_count;
-  longint mreq_last_edge;
+  longint mreq_hold_until = 0;
+  longint mreq_count = 0;
+  longint mreq_last_edge = 0;
   amu_model_pkg::atomic_c mreq_last_atomic;
 
   // COMPLETION RECEIVER
   int cpl_initial = 16;
-  int cpl_given;
-  longint cpl_granted;
-  longint cpl_received;
+  int cpl_given = 0;
+  longint cpl_granted = 0;
+  longint cpl_received = 0;
   longint cpl_return_at[$];
   int cpl_return_min = 1;
   int cpl_return_max = 1;
-  longint cpl_hold_until;
-  longint cpl_count;
+  longint cpl_hold_until = 0;
+  longint cpl_count = 0;
 
   // MEMBERS AND RESPONSE LINKS
   class pending_c;
@@ -178,30 +177,29 @@ module amu_tb;
 
   pending_c link_pending [4][$];
   pending_c held[$];
-  longint pending_serial;
-  int rsp_credits [4];
-  bit rsp_credit_pipe [4][2];
-  longint first_rsp_credit_edge [4];
-  bit rsp_credit_seen [4];
-  longint responses_sent;
-  longint stale_sent;
+  longint pending_serial = 0;
+  int rsp_credits [4] = '{default: 0};
+  bit rsp_credit_pipe [4][2] = '{default: '{default: 0}};
+  bit rsp_credit_seen [4] = '{default: 0};
+  longint responses_sent = 0;
+  longint stale_sent = 0;
   longint response_edges [4][$];
 
   // response policy
-  bit hold_responses;
+  bit hold_responses = 0;
   int delay_min = 2;
   int delay_max = 20;
-  int link_mode;                                  // 0 random, 1 by atomic serial, 2 by port
+  int link_mode = 0;                              // 0 random, 1 by atomic serial, 2 by port
   int rsp_percent = 100;
 
   amu_model_pkg::atomic_c discarded[$];
 
   // MACRO ROLES
-  int way_id [4];
-  int group_id [4];
-  int data_id [4][4];
-  int check_id [4];
-  bit roles_found;
+  int way_id [4] = '{default: 0};
+  int group_id [4] = '{default: 0};
+  int data_id [4][4] = '{default: '{default: 0}};
+  int check_id [4] = '{default: 0};
+  bit roles_found = 0;
 
   function automatic int need_macro(string path);
     int id;
@@ -232,7 +230,7 @@ module amu_tb;
     return -1;
   endfunction
 
-  // BIT HELPERS
+  // RANDOM BITS
   function automatic logic [255:0] random_bits256();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -242,7 +240,7 @@ module amu_tb;
   endfunction
 
   // CORE STEP: once a cycle, at the falling edge, for the rising edge just passed
-  bit in_core_reset_window;
+  bit in_core_reset_window = 0;
 
   always @(negedge clk_core) begin
     now = amu_bench_pkg::edge_number;
@@ -340,7 +338,7 @@ module amu_tb;
   endfunction
 
   // Members of one atomic leave in back-to-back cycles while credits last
-  int gap_free_credits;
+  int gap_free_credits = 0;
 
   function automatic void check_no_gap(amu_model_pkg::atomic_c atomic);
     if (mreq_last_atomic == atomic && mreq_last_edge != now - 1 && gap_free_credits >= 3) begin
@@ -362,7 +360,6 @@ module amu_tb;
     if (req_credit === 1'b1 && !neighbor_reset[LINK_REQ]) begin
       if (!req_credit_seen) begin
         req_credit_seen = 1;
-        first_req_credit_edge = now;
         if (now < core_rise_edge + QUIET_CYCLES) begin
           fail($sformatf("first ingress credit %0d cycles after the core reset, before %0d",
                          now - core_rise_edge, QUIET_CYCLES));
@@ -373,7 +370,6 @@ module amu_tb;
       if (rsp_credit[link] === 1'b1 && !neighbor_reset[LINK_RSP + link]) begin
         if (!rsp_credit_seen[link]) begin
           rsp_credit_seen[link] = 1;
-          first_rsp_credit_edge[link] = now;
           if (now < core_rise_edge + LINK_START) fail($sformatf("response link %0d credit before LINK_START", link));
         end
       end
@@ -399,7 +395,7 @@ module amu_tb;
 
   // DRIVE INGRESS
   logic [255:0] header_sent;
-  bit operand_next;
+  bit operand_next = 0;
 
   function automatic void drive_ingress();
     req_valid <= 1'b0;
@@ -538,12 +534,9 @@ module amu_tb;
   ring_command_c ring_queue[$];
   ring_command_c ring_sent;
   ring_command_c ring_held;
-  bit ring_last_valid;
+  bit ring_last_valid = 0;
   logic [79:0] ring_last_flit;
   int ring_traffic_percent = 25;
-  longint ring_step_count;
-  longint ring_trusted_step;
-  bit ring_trusted;
 
   // Ring reset window: from the pin falling until 6 ring cycles after it rises
   function automatic bit ring_in_reset_window();
@@ -576,7 +569,6 @@ module amu_tb;
     bit out_valid;
     logic [79:0] out_flit;
     logic [79:0] expected;
-    ring_step_count++;
     if (ring_in_reset_window()) begin
       if (ring_held != null) finish_ring(ring_held, -1, 0, 0);
       if (ring_sent != null) finish_ring(ring_sent, -1, 0, 0);
@@ -585,10 +577,8 @@ module amu_tb;
       ring_last_valid = 0;
       ring_in_valid <= 1'b0;
       ring_in_flit <= {$urandom, $urandom, $urandom};
-      ring_trusted = 0;
       return;
     end
-    ring_trusted = 1;
     out_valid = ring_out_valid;
     out_flit = ring_out_flit;
     if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown after reset");
@@ -658,7 +648,7 @@ module amu_tb;
     end
   endfunction
 
-  task automatic ring_issue(ring_command_c command, bit busy_test = 0);
+  task automatic ring_send(ring_command_c command, bit busy_test = 0);
     command.done = 0;
     command.busy_test = busy_test;
     ring_queue.push_back(command);
@@ -684,7 +674,7 @@ module amu_tb;
     command.command = command_code;
     command.address = address;
     command.data = data;
-    ring_issue(command);
+    ring_send(command);
     ring_wait(command);
     status = command.status;
     read_data = command.read_data;

@@ -389,7 +389,7 @@
       command.address = {group[7:0], word[1:0]};
     end
     command.data = {$urandom, $urandom};
-    ring_issue(command);
+    ring_send(command);
     while (command.sent_time == 0 && !command.done) @(posedge clk_ring);
     #(20.0 * offset + pick(0, 19));
     if (core) core_reset(80.0, 0, 0);
@@ -442,8 +442,8 @@
     second = new();
     second.command = RING_GROUP_READ;
     second.address = {8'd17, 2'd1};
-    ring_issue(first);
-    ring_issue(second, 1);
+    ring_send(first);
+    ring_send(second, 1);
     ring_wait(first);
     ring_wait(second);
     if (first.status != RING_OK || first.read_data != 64'd3) fail("status register read under the busy test failed");
@@ -715,7 +715,7 @@
       fork
         random_traffic(pick(200, 600));
         begin
-          ring_issue(command);
+          ring_send(command);
           #(pick(0, 300));
           if (kind == 1) ring_reset(80.0);
           else core_reset(80.0, kind == 2, 8);
