@@ -46,7 +46,7 @@ module amu_collect
   // and stages C0 to C5. Each needs at most one write buffer and one completion buffer entry.
   localparam int IN_FLIGHT = 7;
   localparam int WRITE_DEPTH = 12;
-  localparam int COMPLETION_DEPTH = 9;
+  localparam int COMPLETION_DEPTH = 10;
   localparam int WRITE_COUNT_BITS = $clog2(WRITE_DEPTH + 1);
   localparam int COMPLETION_COUNT_BITS = $clog2(COMPLETION_DEPTH + 1);
 
@@ -557,13 +557,12 @@ module amu_collect
   );
 
   // READY
-  // Counted against the worst case: the response in C5 takes an entry this cycle, and no entry
-  // is freed.
+  // One entry is kept spare for the response that reaches C6 as the register is loaded.
   logic [WRITE_COUNT_BITS-1:0]      write_reserve;
   logic [COMPLETION_COUNT_BITS-1:0] completion_reserve;
 
-  assign write_reserve = write_count + WRITE_COUNT_BITS'(c5_valid && !c5_last);
-  assign completion_reserve = completion_count + COMPLETION_COUNT_BITS'(completion_push);
+  assign write_reserve = write_count + 1'b1;
+  assign completion_reserve = completion_count + 1'b1;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin

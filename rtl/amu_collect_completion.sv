@@ -2,10 +2,9 @@
 module amu_collect_completion
   import amu_pkg::*;
 #(
-  parameter  int DEPTH = 9,
+  parameter  int DEPTH = 10,
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
-  localparam int QUEUE = DEPTH - 1,
-  localparam int POINTER_BITS = $clog2(QUEUE)
+  localparam int QUEUE = DEPTH - 1
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -33,22 +32,33 @@ module amu_collect_completion
     logic         poison;
   } entry_t;
 
-  entry_t                  queue [QUEUE];
-  entry_t                  pushed;
-  entry_t                  next_head;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [COUNT_BITS-1:0]   queue_count;
-  logic                    queue_empty;
-  logic                    pop;
-  logic                    head_free;
-  logic                    take;
-  logic                    bypass;
-  logic                    enqueue;
+  entry_t                queue [QUEUE];
+  entry_t                pushed;
+  entry_t                oldest;
+  entry_t                next_head;
+  logic [QUEUE-1:0]      read_select;
+  logic [QUEUE-1:0]      write_select;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic                  queue_empty;
+  logic                  pop;
+  logic                  head_free;
+  logic                  take;
+  logic                  bypass;
+  logic                  enqueue;
 
   assign pushed = '{index: push_index, data: push_data, requester: push_context, poison: push_poison};
   assign queue_empty = queue_count == '0;
-  assign next_head = queue_empty ? pushed : queue[read_pointer];
+
+  // OLDEST ENTRY
+  // The pointers are one-hot, so a queue that is not a power of two is never read past its end.
+  always_comb begin
+    oldest = '0;
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      oldest = oldest | (queue[slot] & {$bits(entry_t){read_select[slot]}});
+    end
+  end
+
+  assign next_head = queue_empty ? pushed : oldest;
 
   // POP PATH
   // cpl_ready arrives late in the cycle, so it only gates the head load and the pointers.
@@ -62,23 +72,25 @@ module amu_collect_completion
   // The pushed entry is written even when it bypasses into the head, so the wide write enable
   // does not depend on cpl_ready. The write pointer then stays.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      queue[write_pointer] <= pushed;
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      if (push_valid && write_select[slot]) begin
+        queue[slot] <= pushed;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
+      read_select <= QUEUE'(1);
+      write_select <= QUEUE'(1);
       queue_count <= '0;
     end else begin
       if (take) begin
-        read_pointer <= read_pointer == POINTER_BITS'(QUEUE - 1) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[QUEUE-2:0], read_select[QUEUE-1]};
       end
 
       if (enqueue) begin
-        write_pointer <= write_pointer == POINTER_BITS'(QUEUE - 1) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[QUEUE-2:0], write_select[QUEUE-1]};
       end
 
       queue_count <= queue_count + COUNT_BITS'(enqueue) - COUNT_BITS'(take);
