@@ -332,7 +332,8 @@ module amu_tb;
       pending.due = 1 << 40;
       held.push_back(pending);
     end else begin
-      pending.due = now + pick(delay_min, delay_max);
+      // response time from the launching edge now to the capturing edge due + 1
+      pending.due = now + pick(delay_min, delay_max) - 1;
       queue_response(pending);
     end
   endfunction
@@ -565,6 +566,20 @@ module amu_tb;
     command.done = 1;
   endfunction
 
+  // An answer put into an empty slot: hop 0, the command's address, and the
+  // write data back for writes, zero for a bad address
+  function automatic void check_ring_answer(ring_command_c command, logic [79:0] flit);
+    logic [1:0] status;
+    status = flit[RING_COMMAND_LSB +: 2];
+    if (status == RING_BUSY) fail("busy status for a command the unit took");
+    if (flit[RING_HOP_LSB +: 3] != 3'd0) fail($sformatf("ring answer %h with hop not zero", flit));
+    if (flit[RING_ADDRESS_LSB +: 10] != command.address) fail($sformatf("ring answer %h for address %h", flit, command.address));
+    if (status == RING_OK && !command.command[0] && flit[RING_DATA_LSB +: 64] != command.data) begin
+      fail($sformatf("ring answer %h to a write does not return the write data", flit));
+    end
+    if (status == RING_BAD_ADDRESS && flit[RING_DATA_LSB +: 64] != 64'd0) fail($sformatf("bad address answer %h with data", flit));
+  endfunction
+
   function automatic void ring_step();
     bit out_valid;
     logic [79:0] out_flit;
@@ -590,7 +605,7 @@ module amu_tb;
         if (!out_flit[RING_DONE_BIT]) fail($sformatf("ring request %h appeared in an empty slot", out_flit));
         else if (ring_held == null) fail($sformatf("unrequested ring response %h", out_flit));
         else begin
-          if (out_flit[RING_COMMAND_LSB +: 2] == RING_BUSY) fail("busy status for a command the unit took");
+          check_ring_answer(ring_held, out_flit);
           finish_ring(ring_held, out_flit[RING_COMMAND_LSB +: 2], out_flit[RING_DATA_LSB +: 64], 0);
           ring_held = null;
         end

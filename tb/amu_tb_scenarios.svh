@@ -306,17 +306,19 @@
       if (model.by_context[key].allocated) addresses.push_back(model.by_context[key].address);
     end
     core_reset(80.0 + pick(0, 200), 0, 8);
+
+    // old responses within MEMBER_TIMEOUT of the release, all dropped as stale
     hold_responses = 0;
+    foreach (held[i]) release_one(held[i], pick(0, 3), amu_bench_pkg::edge_number + pick(1, 850));
+    held.delete();
     delay_min = 2;
     delay_max = 20;
     send_random(context_id);
     wait_started();
     check_counters();
 
-    // new atomics on the tags of the discarded ones, with old responses arriving among them
+    // new atomics on the tags of the discarded ones
     send_batch(addresses.size() < 24 ? addresses.size() : 24, GROUP_9, batch, addresses);
-    foreach (held[i]) release_one(held[i], pick(0, 3), amu_bench_pkg::edge_number + pick(2, 200));
-    held.delete();
     wait_batch(batch);
     drain();
     check_counters();
