@@ -11,7 +11,11 @@ MODEL_THRESHOLD_EDIT := -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 3;/' \
 	-e 's/^  BUFFER_SIZE: 12;/  BUFFER_SIZE: 3;/' \
 	-e 's/^  COMPLETION_SIZE: 10;/  COMPLETION_SIZE: 3;/'
 
-MODEL_RUNS := amu_messages amu_pipeline amu_pipeline_threshold
+# The one-set run puts all three lines in one set, so a full set holds an
+# atomic whose line is not in flight.
+MODEL_ONE_SET_EDIT := -e 's/^  SET_COUNT: 2;/  SET_COUNT: 1;/'
+
+MODEL_RUNS := amu_messages amu_pipeline amu_pipeline_threshold amu_hazard amu_hazard_one_set
 
 .PHONY: model
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
@@ -29,6 +33,16 @@ $(MODEL_DIR)/amu_pipeline_threshold.m: model/amu_pipeline.m
 	sed $(MODEL_THRESHOLD_EDIT) $< > $@
 	@test $$(grep -c -E '^  (TAG_COUNT: 3|COUNT_MAX: 2|BUFFER_SIZE: 3|COMPLETION_SIZE: 3);' $@) -eq 4 \
 		|| { echo "model: threshold constants not found in $<"; exit 1; }
+
+$(MODEL_DIR)/amu_hazard.m: model/amu_hazard.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/amu_hazard_one_set.m: model/amu_hazard.m
+	@mkdir -p $(MODEL_DIR)
+	sed $(MODEL_ONE_SET_EDIT) $< > $@
+	@test $$(grep -c -E '^  SET_COUNT: 1;' $@) -eq 1 \
+		|| { echo "model: one-set constant not found in $<"; exit 1; }
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
