@@ -11,7 +11,7 @@ early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) $(EARLY_OPTIONS_$(LEVEL))
 
 # Mutants join a level's quick checks once its bench passes
-QUICK_CHECKS_amu := lock,design,bench
+QUICK_CHECKS_amu := lock,design,bench,mutants
 QUICK_CHECKS_amu_collect := lock,design,bench,mutants
 
 .PHONY: signoff-quick
