@@ -1,13 +1,15 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocol of Opotiki-AMU before its RTL. The message model
+Three Murphi models check the protocol of Opotiki-AMU before its RTL. The message model
 follows one atomic from the ingress link to its completion across core resets. The
 pipeline model runs the collection partition cycle by cycle, with its context table,
-write buffer and completion buffer. Both run under ``make model`` with the Rumur checker
-(Debian package ``rumur``). The generated C is compiled with ``-O2 -mcx16`` and every run
-has a limit of 300 seconds. A run fails on any assertion, invariant, liveness failure,
-stuck state or time-out. ``make model`` is not part of CI.
+write buffer and completion buffer. The hazard model runs the hazard table's lookup
+pipeline cycle by cycle, with its insert bypass and the frees that completions send. All
+three run under ``make model`` with the Rumur checker (Debian package ``rumur``). The
+generated C is compiled with ``-O2 -mcx16`` and every run has a limit of 300 seconds. A
+run fails on any assertion, invariant, liveness failure, stuck state or time-out.
+``make model`` is not part of CI.
 
 Results
 -------
@@ -20,11 +22,14 @@ run                       states      rules fired  time (s)  result
 amu_messages              440,246     2,351,796    26        no error
 amu_pipeline              2,177,321   8,204,126    56        no error
 amu_pipeline_threshold    2,490,353   7,929,742    49        no error
+amu_hazard                15,316      68,634       under 1   no error
+amu_hazard_one_set        3,604       13,174       under 1   no error
 ========================  ==========  ===========  ========  =======
 
 ``amu_pipeline_threshold`` is ``model/amu_pipeline.m`` with four constants changed by
 ``make model`` (three tags, at most two responses an atomic, write buffer and completion
-buffer of three entries each), so that the ready threshold binds.
+buffer of three entries each), so that the ready threshold binds. ``amu_hazard_one_set``
+is ``model/amu_hazard.m`` with one set instead of two (see below).
 
 Message model
 -------------
@@ -176,16 +181,129 @@ Findings:
   rate with ``cpl_ready`` held low for 2,000 cycles, checking that ``rsp_ready`` falls in
   time, that every completion leaves once ``cpl_ready`` rises and that all tags return.
 
+Hazard model
+------------
+
+``model/amu_hazard.m`` is one rule that makes one ``clk_core`` cycle of ``amu_hazard``. It
+holds the header offered by ingress, the lookup stage with the way macro output, the
+compare stage, the decision register, the partition of the last allocation, the valid
+bits in flip-flops and the line tags in the way macros. The table has two sets of two
+ways, as with ``TAGS_PER_BANK`` of 128, so the partition of a way is ``way ^ set``. Lines
+0 and 1 share set 0 and line 2 is in set 1. In each cycle the environment may offer a new
+header, when the header register is empty or is taken in that cycle, and may free one
+allocated entry. Up to six atomics are allowed at once. A run with eight finds the same
+states, so the limit never binds. An atomic carries only its line.
+
+With two sets, a third atomic to set 0 always meets its own line in flight, so a full set
+never holds an atomic on its own. ``amu_hazard_one_set`` therefore puts the three lines in
+one set, and there a full set holds an atomic whose line is not in flight.
+
+Stages as modelled:
+
+=================  ==================================================================
+stage              work in the model
+=================  ==================================================================
+header             taken when the lookup stage is empty, no way is written in this
+                   cycle, and the compare stage is empty or allocates in this cycle;
+                   the way macros read the set at that edge
+lookup stage       line compare of each way, with the way in the decision register
+                   taken from the decision register (line tag and busy bit); busy bits
+                   from the valid flip-flops, less a free of this cycle
+compare stage      hit when a busy way matches; otherwise allocation of the first
+                   free way whose partition follows the last allocation; a held atomic
+                   stays and clears the busy bit of each free of its set
+decision register  line tag written into the way macro and valid bit set at the next
+                   edge; a free clears its valid bit at the next edge
+=================  ==================================================================
+
+The header rule gives at most one lookup every two cycles, and a way macro is never read
+and written in one cycle.
+
+Checks:
+
+* ownership: no line has two live entries, and an allocation never takes a live way.
+  An entry is live from its decision to its free;
+* bypass: a lookup in the cycle of an insert into its set sees that way as busy and
+  compares it with the inserted line;
+* reuse: an atomic in the compare stage is allocated in the first cycle in which its line
+  has no live entry and its set has a way that is not live, counting every free of the
+  cycles before;
+* order: atomics are allocated in arrival order;
+* deadlock: from every state, every atomic offered by ingress can be allocated.
+
+Decisions taken while writing the model:
+
+* A free never comes for an entry before its valid bit is set. The earliest completion,
+  an empty-group error, leaves several cycles after the decision. A free and an insert in
+  one cycle therefore touch different ways, and each valid bit takes its own update.
+* A free is seen from the next cycle. A lookup in the cycle of a free drops that way's
+  busy bit, and so does a held atomic.
+* A held atomic keeps the match bits of its lookup. Nothing behind it is looked up, so no
+  way of its set is inserted while it is held, and only frees change its decision.
+* A freed way keeps its stale line tag in the macro, masked by its valid bit.
+
+Findings. Each was found by removing one rule and is gone with the rule in place. The
+cycle counts are those of the trace reported on one thread, which is the shortest for
+every check but the deadlock check.
+
+* ``HAZ-1``. Without the bypass, two atomics to one line with headers back to back are
+  both allocated. The second reads the set at the edge that registers the first's
+  decision, so in its lookup cycle the first's line is neither in the macro nor in the
+  valid bits (bypass check, 5 cycles). Bench test ``hazard_back_to_back_same_line``: two
+  and three atomics to one line with back-to-back headers, and two atomics to different
+  lines of a set with one free way, checking that the later atomic is held until the
+  earlier one completes.
+* ``HAZ-2``. If the valid bits of a set are written as one word, with the free winning
+  over an insert of the same cycle, the insert's bit is lost. Lines 0 and 1 fill set 0,
+  the completion of line 0 arrives in the cycle in which line 1's tag is written, and the
+  next atomic to line 1 takes line 1's way again (ownership, 10 cycles). Bench test
+  ``hazard_free_meets_insert``: complete the atomic in one way of a set in each cycle
+  from two before to two after the way macro write of an insert into the other way, then
+  send an atomic to the inserted line and check that it is held until the inserted atomic
+  completes.
+* ``HAZ-3``. If a lookup ignores a free of its own cycle, the atomic is held with its
+  line gone and a way free, and it waits for the next free of its set. Lines 0 and 1 fill
+  set 0 and the completion of line 0 arrives while the next atomic to line 0 is in the
+  lookup stage (reuse, 8 cycles).
+* ``HAZ-4``. If a held atomic ignores frees, it is held forever. The next atomic to a
+  line that has just been inserted is held on that line, and the free can only come once
+  it is in the compare stage, because no free comes in the cycle of the way write. The
+  reuse check finds this one cycle after the free. With the reuse check removed, the
+  deadlock check finds it too (10 cycles).
+* Bench test ``hazard_free_timing_sweep`` covers ``HAZ-3`` and ``HAZ-4``: an atomic held
+  by its line, and one held by a full set, with the blocking completion moved across
+  every cycle from the header's capture to six cycles after it. The decision must be registered
+  at H+4 or 2 edges after the edge that puts the completion on ``cpl_flit``, whichever is
+  later.
+* ``HAZ-5``. If a header is taken while the compare stage holds an atomic, two faults
+  follow. Line 0 is allocated, the next atomic to line 0 is held, and a third atomic to
+  line 0 is taken behind it. If the completion of line 0 arrives in the cycle in which
+  the third is taken, the held atomic is allocated in the third's lookup cycle, before
+  the decision register holds it, and the third is allocated too (ownership, 8 cycles).
+  If the completion arrives one cycle later, the third moves into the compare stage over
+  the held atomic, which is lost, and is allocated in its place (order, 8 cycles, found
+  with the ownership checks removed). Bench test ``hazard_header_behind_held``: an atomic
+  held on its line with headers to the same line and to another line offered right behind
+  it, and the blocking completion in each cycle from 0 to 4 after the second header,
+  checking that every atomic is allocated once, one entry per line, in arrival order.
+
 Left out
 --------
 
-* The hazard lookup pipeline with its insert bypass (lookups and inserts in alternate
-  cycles) is not modelled yet. The message model decides the hazard in one step.
-* More than one hazard set, the four response links and their round robin, the four
-  partitions, and the completion arbiter. Links are merged into one, and the order
-  between partitions is left free.
+* Hazard timing in the message model, which decides the hazard in one step. The hazard
+  model covers it.
+* More than one hazard set in the message model, the four response links and their
+  round robin, the four partitions, and the completion arbiter. Links are merged into
+  one, and the order between partitions is left free.
 * Cycle timing in the message model. Timers become the ordering assumptions above.
 * ECC and the poison bit, lane formats and opcodes other than max, malformed atomics,
   and the ring.
 * Stale responses in the pipeline model. Those are the message model's part.
 * Credit counts at their real sizes. The links use 1 or 2 credits.
+* In the hazard model: four ways and partitions, the 256 sets and the set fold, the tag
+  encoding and its decode on a free, the payload, and core reset. The hazard latency is
+  left to the bench.
+* Back-pressure from the expander in the hazard model. The RTL also holds an atomic in the
+  compare stage while the expander queue is full. The plan states no such stall.
+* The ingress credit buffer. The model offers a header in any cycle, and the header rule
+  alone limits lookups to one every two cycles.
