@@ -23,6 +23,7 @@
     "rtl/amu_collect_context.sv",
     "rtl/amu_collect_formats.sv",
     "rtl/amu_collect_write_buffer.sv",
+    "rtl/amu_ecc_classify.sv",
     "rtl/amu_ecc_correct.sv",
     "rtl/amu_ecc_encode.sv",
     "rtl/amu_lane_select.sv",
