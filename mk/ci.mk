@@ -65,8 +65,8 @@ CI_STEPS := \
 
 .PHONY: test
 test:
-	mkdir -p $(BUILD)/ci
-	passed=0; failed=0; summary=""; \
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; summary=""; \
 	for step in $(CI_STEPS); do \
 	  target=$${step%@*}; \
 	  level=$${step#*@}; \
