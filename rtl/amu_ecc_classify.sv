@@ -8,15 +8,19 @@ module amu_ecc_classify
 );
 
   logic [63:0] data_bit_error;
-  logic        check_bit_error;
+  logic [7:0]  check_bit_error;
 
   for (genvar column = 0; column < 64; column++) begin : g_column
     assign data_bit_error[column] = syndrome == COLUMNS[8 * column +: 8];
   end
 
+  // CHECK BIT COLUMNS
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_check
+    assign check_bit_error[bit_index] = syndrome == 8'(1 << bit_index);
+  end
+
   // A syndrome of odd weight that matches no column is an uncorrectable multi-bit error.
-  assign check_bit_error = $onehot(syndrome);
-  assign single_error = (|data_bit_error) | check_bit_error;
+  assign single_error = (|data_bit_error) | (|check_bit_error);
   assign double_error = (|syndrome) & !single_error;
 
 endmodule
