@@ -285,6 +285,19 @@
   endtask
 
   // CORE RESET
+  function automatic void forge_old_generation(amu_model_pkg::atomic_c atomic);
+    pending_c pending;
+    pending = new();
+    pending.serial = pending_serial++;
+    pending.atomic = atomic;
+    pending.stale = 1;
+    pending.value = random_value();
+    pending.flit = {32'($urandom), pending.value};
+    pending.flit[RSP_TAG_LSB +: 10] = atomic.tag;
+    pending.flit[RSP_GEN_BIT] = ~model.generation;
+    release_one(pending, pick(0, 3), amu_bench_pkg::edge_number + 1);
+  endfunction
+
   task automatic run_core_reset();
     amu_model_pkg::atomic_c old_atomics[$];
     amu_model_pkg::atomic_c batch[$];
@@ -317,8 +330,13 @@
     wait_started();
     check_counters();
 
-    // new atomics on the tags of the discarded ones
+    // new atomics on the tags of the discarded ones; a response of the other
+    // generation to each open tag is dropped, whatever the integration's timing
+    hold_responses = 1;
     send_batch(addresses.size() < 24 ? addresses.size() : 24, GROUP_9, batch, addresses);
+    foreach (batch[i]) forge_old_generation(batch[i]);
+    hold_responses = 0;
+    release_all_held();
     wait_batch(batch);
     drain();
     check_counters();
