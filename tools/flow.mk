@@ -115,7 +115,11 @@ place: floorplan
 	    REPORT_SDC="$${sdc/,/ }" $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
 	    > $(REPORTS)/place_timing_$${mode%%:*}.txt 2>&1; \
 	done
+	RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing TOP_LAYER=$(if $(filter amu,$(LEVEL)),M7,M5) \
+	  CONGESTION_REPORT=$(REPORTS)/place_congestion.rpt \
+	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/congestion.tcl > $(REPORTS)/place_congestion.txt 2>&1
 	grep -A1 "worst slack\|tns" $(REPORTS)/place_timing_func.txt | head -8
+	grep "routable\|overflow" $(REPORTS)/place_congestion.txt | tail -4
 	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def
 	$(if $(filter amu_collect,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=amu_collect)
 
@@ -142,6 +146,7 @@ views:
 EQ_DIR = $(realpath $(BUILD))/$(LEVEL)/eqcheck
 EQ_LIBS = $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS),$(realpath $(lib)))
 EQ_CLOCKS = $(if $(filter amu,$(LEVEL)),clk_core clk_ring,clk_core)
+EQ_RESETS = $(if $(filter amu,$(LEVEL)),{rst_core_n: 0$(comma) rst_ring_n: 0},{rst_core_n: 0})
 EQ_CONSTANTS = $(if $(filter amu,$(LEVEL)),{scan_en: 0$(comma) test_mode: 0},{scan_en: 0})
 EQ_LAST = 3_6_place_repair_timing
 
@@ -165,6 +170,8 @@ eqcheck:
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS))]"; \
 	  $(if $(filter amu,$(LEVEL)),echo "control_rule: off";) \
+	  echo "reset: $(EQ_RESETS)"; \
+	  echo "reset_cycles: 8"; \
 	  echo "constants: $(EQ_CONSTANTS)"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(FLOW_THREADS)"; \
