@@ -94,3 +94,11 @@ foreach inst [concat $ways $groups] {
 foreach inst [concat $partitions $ways $groups] {
   puts "Placed [$inst getName] at [$inst getLocation] [$inst getOrient]"
 }
+
+# SOUTH KEEP-OUT
+# Global placement keeps all of the top's logic in the north band, so the crossbar's output registers stay
+# beside their logic and the long wires to the lower partitions come after them. The blockage is soft, so
+# repair and clock buffers may still use the channels and side gaps.
+set south [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {round($band_bottom * $dbu)}]]
+$south setSoft
+puts "North band from y $band_bottom um"

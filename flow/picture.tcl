@@ -5,10 +5,18 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply grid would cover the cells, so this session drops its wires before drawing
+# The supply grid and its pins would cover the cells, so this session drops them before drawing
 foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

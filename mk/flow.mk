@@ -24,7 +24,7 @@ PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_
   $(foreach name,$(MACRO_ALLOW),$(PLATFORM_COPY)/lef/$(name).lef) \
   $(if $(filter amu,$(LEVEL)),$(abspath $(BUILD))/amu_collect/views/amu_collect.lef)
 PICTURE_PNG = $(abspath $(BUILD))/$(LEVEL)/$(LEVEL)_place.png
-PICTURE_RESOLUTION = $(if $(filter amu,$(LEVEL)),0.6,0.25)
+PICTURE_RESOLUTION = $(if $(filter amu,$(LEVEL)),0.25,0.25)
 
 .PHONY: picture
 picture:
