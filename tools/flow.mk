@@ -151,7 +151,7 @@ EQ_CONSTANTS = $(if $(filter amu,$(LEVEL)),{scan_en: 0$(comma) test_mode: 0},{sc
 EQ_LAST = 3_6_place_repair_timing
 
 .PHONY: eqcheck
-eqcheck:
+eqcheck: place
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	RESULTS_DIR=$(RESULTS) STEP=$(EQ_LAST) NETLIST_FILE=$(EQ_DIR)/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
