@@ -67,9 +67,10 @@ foreach inst [lrange $data_macros 2 3] {
   set y [expr {$y + $data_height + $stack_gap}]
 }
 
-# Check macro right of the middle on the south edge, pins facing west
+# Check macro left of the middle on the south edge, mirrored so the pins face the correction logic
 set check [lindex $check_macros 0]
-place_at $check [expr {($core_left + $core_right) / 2.0}] $core_bottom R0
+lassign [macro_size $check] check_width check_height
+place_at $check [expr {($core_left + $core_right) / 2.0 - $check_width}] $core_bottom MY
 
 foreach inst [concat $data_macros $check_macros] {
   pin_band_blockage $inst $pin_band
