@@ -30,9 +30,9 @@ module amu_xbar
   logic [LINKS-1:0]                     link_valid;
   logic [LINKS-1:0][287:0]              link_flit;
   logic [LINKS-1:0]                     link_credit;
-  logic [LINKS-1:0][PARTITIONS-1:0]     head_valid;
+  logic [LINKS-1:0][PARTITIONS-1:0]     next_request;
+  logic [LINKS-1:0][PARTITIONS-1:0]     next_grant;
   logic [LINKS-1:0][PARTITIONS-1:0]     read_select;
-  logic [LINKS-1:0]                     pop;
   logic [LINKS-1:0][INDEX_WIDTH-1:0]    read_index;
   logic [LINKS-1:0][255:0]              read_data;
   logic                                 test_enable;
@@ -54,9 +54,10 @@ module amu_xbar
       .link_valid(link_valid[link]),
       .link_flit(link_flit[link]),
       .link_credit(link_credit[link]),
-      .head_valid(head_valid[link]),
+      .next_request(next_request[link]),
+      .next_grant(next_grant[link]),
       .read_select(read_select[link]),
-      .pop(pop[link]),
+      .part_ready(part_ready),
       .read_index(read_index[link]),
       .read_data(read_data[link]),
       .stale(stale_link[link])
@@ -64,73 +65,93 @@ module amu_xbar
   end
 
   // MATCHING
-  // Partitions take links in a priority order that rotates every cycle. Each partition takes the first
-  // free link with a head for it, starting from its own round-robin pointer. The registered ready only
-  // steers the matching, and the current ready decides the launch.
-  logic [PARTITIONS-1:0]                        ready_seen;
-  logic [$clog2(PARTITIONS)-1:0]                first_partition;
-  logic [PARTITIONS-1:0][$clog2(LINKS)-1:0]     next_link;
-  logic [PARTITIONS-1:0][LINKS-1:0]             grant;
-  logic [PARTITIONS-1:0]                        launch;
-
-  always_comb begin
-    logic [LINKS-1:0]              taken;
-    logic [$clog2(PARTITIONS)-1:0] partition;
-    logic [$clog2(LINKS)-1:0]      link;
-    logic                          found;
-
-    grant = '0;
-    taken = '0;
-    for (int order = 0; order < PARTITIONS; order++) begin
-      partition = first_partition + $clog2(PARTITIONS)'(order);
-      found = 1'b0;
-      for (int offset = 0; offset < LINKS; offset++) begin
-        link = next_link[partition] + $clog2(LINKS)'(offset);
-        if (!found && ready_seen[partition] && head_valid[link][partition] && !taken[link]) begin
-          grant[partition][link] = 1'b1;
-          found = 1'b1;
-        end
-      end
-      taken = taken | grant[partition];
-    end
-  end
+  // The link of each partition for the next cycle is chosen from the heads that this cycle's reads
+  // leave, so the output registers see only registered selects. A read that rsp_ready refuses keeps
+  // its entry and leaves the partition's read select low in the next cycle, so ready reaches only
+  // registers and queue pointers.
+  // In a wrapped wavefront the cells of one diagonal share no partition and no link. The four
+  // wavefronts, one for each first diagonal, are built side by side and the rotating first
+  // diagonal picks one. This needs as many links as partitions.
+  logic [PARTITIONS-1:0][LINKS-1:0]              request;
+  logic [LINKS-1:0][PARTITIONS-1:0][LINKS-1:0]   wavefront_grant;
+  logic [$clog2(LINKS)-1:0]                      first_diagonal;
+  logic [PARTITIONS-1:0][LINKS-1:0]              grant;
+  logic [PARTITIONS-1:0][LINKS-1:0]              plan;
+  logic [PARTITIONS-1:0]                         launch;
 
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      launch[partition] = part_ready[partition] && (grant[partition] != '0);
-    end
-  end
-
-  always_comb begin
-    for (int link = 0; link < LINKS; link++) begin
-      pop[link] = 1'b0;
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        read_select[link][partition] = grant[partition][link];
-        pop[link] = pop[link] || (grant[partition][link] && part_ready[partition]);
+      for (int link = 0; link < LINKS; link++) begin
+        request[partition][link] = next_request[link][partition];
       end
     end
   end
 
+  for (genvar first = 0; first < LINKS; first++) begin : g_wavefront
+    always_comb begin
+      logic [PARTITIONS-1:0] partition_taken;
+      logic [LINKS-1:0]      link_taken;
+      logic [$clog2(LINKS)-1:0] link;
+
+      wavefront_grant[first] = '0;
+      partition_taken = '0;
+      link_taken = '0;
+      for (int step = 0; step < LINKS; step++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          link = $clog2(LINKS)'(partition + first + step);
+          if (request[partition][link] && !partition_taken[partition] && !link_taken[link]) begin
+            wavefront_grant[first][partition][link] = 1'b1;
+          end
+        end
+
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          partition_taken[partition] = partition_taken[partition] || (wavefront_grant[first][partition] != '0);
+          link_taken = link_taken | wavefront_grant[first][partition];
+        end
+      end
+    end
+  end
+
+  assign grant = wavefront_grant[first_diagonal];
+
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        next_grant[link][partition] = grant[partition][link];
+      end
+    end
+  end
+
+  // PLAN REGISTERS
+  // The plan steers the data multiplexers. A read select is a plan whose partition was ready in the
+  // cycle in which it was made, the only case in which that read can go ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_seen <= '0;
-      first_partition <= '0;
-      next_link <= '0;
+      first_diagonal <= '0;
+      plan <= '0;
+      read_select <= '0;
     end else begin
-      ready_seen <= part_ready;
-      first_partition <= first_partition + 1'b1;
-      for (int partition = 0; partition < PARTITIONS; partition++) begin
-        for (int link = 0; link < LINKS; link++) begin
-          if (launch[partition] && grant[partition][link]) begin
-            next_link[partition] <= $clog2(LINKS)'(link + 1);
-          end
+      first_diagonal <= first_diagonal + 1'b1;
+      plan <= grant;
+      for (int link = 0; link < LINKS; link++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          read_select[link][partition] <= grant[partition][link] && part_ready[partition];
         end
       end
     end
   end
 
   // OUTPUT REGISTERS
-  // Data is loaded in every cycle, and is zero when no link is granted.
+  // Data is loaded in every cycle from the planned link, and is zero when no link is planned.
+  always_comb begin
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      launch[partition] = 1'b0;
+      for (int link = 0; link < LINKS; link++) begin
+        launch[partition] = launch[partition] || (read_select[link][partition] && part_ready[partition]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= '0;
@@ -147,7 +168,7 @@ module amu_xbar
     select_index = '0;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       for (int link = 0; link < LINKS; link++) begin
-        if (grant[partition][link]) begin
+        if (plan[partition][link]) begin
           select_data[partition] = select_data[partition] | read_data[link];
           select_index[partition] = select_index[partition] | read_index[link];
         end

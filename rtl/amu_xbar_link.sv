@@ -9,9 +9,10 @@ module amu_xbar_link
   input  logic                  link_valid,
   input  logic [287:0]          link_flit,
   output logic                  link_credit,
-  output logic [PARTITIONS-1:0] head_valid,
+  output logic [PARTITIONS-1:0] next_request,
+  input  logic [PARTITIONS-1:0] next_grant,
   input  logic [PARTITIONS-1:0] read_select,
-  input  logic                  pop,
+  input  logic [PARTITIONS-1:0] part_ready,
   output logic [INDEX_WIDTH-1:0] read_index,
   output logic [255:0]          read_data,
   output logic                  stale
@@ -43,12 +44,20 @@ module amu_xbar_link
   end
 
   // GENERATION CHECK
+  // The generation changes only while rst_n is low, and the port register is empty in the first
+  // cycle after the release, so a copy one cycle late compares exactly. The copy keeps the
+  // generation wire from the configuration unit off the matching path.
+  logic                             generation_seen;
   logic                             push;
   logic                             drop;
   logic [$clog2(PARTITIONS)-1:0]    push_partition;
 
-  assign drop = port_valid && (port_generation != generation);
-  assign push = port_valid && (port_generation == generation);
+  always_ff @(posedge clk) begin
+    generation_seen <= generation;
+  end
+
+  assign drop = port_valid && (port_generation != generation_seen);
+  assign push = port_valid && (port_generation == generation_seen);
   assign push_partition = port_tag[TAG_WIDTH-1:INDEX_WIDTH];
 
   always_ff @(posedge clk) begin
@@ -99,25 +108,9 @@ module amu_xbar_link
     assign entry_read[entry] = read_entry[entry] ? payload : '0;
   end
 
-  // QUEUE POINTERS
-  logic [ENTRIES-1:0][POINTER_WIDTH-1:0]    next_entry;
-  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] head;
-  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] tail;
-
   // READ PORT
-  logic [POINTER_WIDTH-1:0] pop_entry;
-
-  always_comb begin
-    read_entry = '0;
-    pop_entry = '0;
-    for (int partition = 0; partition < PARTITIONS; partition++) begin
-      if (read_select[partition]) begin
-        read_entry[head[partition]] = 1'b1;
-        pop_entry = pop_entry | head[partition];
-      end
-    end
-  end
-
+  // The entry to read was chosen and registered in the previous cycle, so only this one-hot
+  // select stands between the entries and the output registers.
   always_comb begin
     read_data = '0;
     read_index = '0;
@@ -127,56 +120,86 @@ module amu_xbar_link
     end
   end
 
-  // QUEUE UPDATE
-  logic [PARTITIONS-1:0] push_here;
-  logic [PARTITIONS-1:0] pop_here;
-  logic [PARTITIONS-1:0] restart;
+  // QUEUE POINTERS
+  logic [ENTRIES-1:0][POINTER_WIDTH-1:0]    next_entry;
+  logic [PARTITIONS-1:0]                    head_valid;
+  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] head;
+  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] tail;
 
-  // A push onto a queue whose last entry pops in the same cycle starts the queue afresh.
+  // NEXT HEADS
+  // Each queue's head for the next cycle, once with the read of this cycle taken and once
+  // without. The matching sees the first; rsp_ready picks between the two only at the registers.
+  logic [PARTITIONS-1:0]                    push_here;
+  logic [PARTITIONS-1:0]                    last_read;
+  logic [PARTITIONS-1:0]                    held_valid;
+  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] held_head;
+  logic [PARTITIONS-1:0][POINTER_WIDTH-1:0] next_head;
+
   always_comb begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       push_here[partition] = push && (push_partition == $clog2(PARTITIONS)'(partition));
-      pop_here[partition] = pop && read_select[partition];
-      restart[partition] = !head_valid[partition] || (pop_here[partition] && (head[partition] == tail[partition]));
+      last_read[partition] = read_select[partition] && (head[partition] == tail[partition]);
+      held_valid[partition] = head_valid[partition] || push_here[partition];
+      held_head[partition] = head_valid[partition] ? head[partition] : write_entry;
+      next_request[partition] = push_here[partition] || (head_valid[partition] && !last_read[partition]);
+      if (!read_select[partition]) begin
+        next_head[partition] = held_head[partition];
+      end else if (last_read[partition]) begin
+        next_head[partition] = write_entry;
+      end else begin
+        next_head[partition] = next_entry[head[partition]];
+      end
     end
   end
+
+  // READ PLAN
+  logic [ENTRIES-1:0] next_read_entry;
+
+  always_comb begin
+    next_read_entry = '0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      if (next_grant[partition]) begin
+        next_read_entry[next_head[partition]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_entry <= '0;
+    end else begin
+      read_entry <= next_read_entry;
+    end
+  end
+
+  // QUEUE UPDATE
+  logic [PARTITIONS-1:0] pop_here;
+  logic                  pop;
+
+  assign pop_here = read_select & part_ready;
+  assign pop = pop_here != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_entries <= '1;
       head_valid <= '0;
     end else begin
-      if (pop) begin
-        free_entries[pop_entry] <= 1'b1;
-      end
-
-      if (push) begin
-        free_entries[write_entry] <= 1'b0;
-      end
-
+      free_entries <= (free_entries & ~write_enable) | (pop ? read_entry : '0);
       for (int partition = 0; partition < PARTITIONS; partition++) begin
-        if (push_here[partition]) begin
-          head_valid[partition] <= 1'b1;
-        end else if (pop_here[partition] && (head[partition] == tail[partition])) begin
-          head_valid[partition] <= 1'b0;
-        end
+        head_valid[partition] <= part_ready[partition] ? next_request[partition] : held_valid[partition];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      if (push_here[partition] && restart[partition]) begin
-        head[partition] <= write_entry;
-      end else if (pop_here[partition]) begin
-        head[partition] <= next_entry[head[partition]];
-      end
+      head[partition] <= part_ready[partition] ? next_head[partition] : held_head[partition];
 
       if (push_here[partition]) begin
         tail[partition] <= write_entry;
       end
 
-      if (push_here[partition] && !restart[partition]) begin
+      if (push_here[partition] && head_valid[partition]) begin
         next_entry[tail[partition]] <= write_entry;
       end
     end
