@@ -66,20 +66,20 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 
 # RESETS
-# Both reset pins are asynchronous and reach only the clear pins of their own three-stage synchronizers.
-# The bound of one core period keeps assertion prompt; release is retimed by the synchronizer, so no hold check.
+# Both reset pins are asynchronous and reach only the clear pins of three-stage reset synchronizers, one in
+# each clock domain. One core period bounds the pin to every synchronizer, so assertion is seen promptly.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 1176
 # Release is retimed by the synchronizer, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # CLOCK CROSSINGS
-# Core to ring: handshake toggles into three-stage synchronizers, held response words and the core reset into
-# the ring half of the handshake. One core period bounds the skew between a held word and its toggle.
+# Core to ring: the acknowledge toggle and the ingress-started level into three-stage synchronizers, and the
+# held answer words. One core period bounds the skew between a held word and its toggle.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 1176
-# The clocks are asynchronous, so hold between them has no meaning; the synchronizers absorb any arrival.
+# The clocks are asynchronous, so no hold relation exists between them. The synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# Ring to core: command toggle into its synchronizer, held command words and the ring reset into the core
-# half of the handshake. One core period bounds the skew between a held word and its toggle.
+# Ring to core: the request toggle into its three-stage synchronizer, and the held command words. One core
+# period bounds the skew between a held word and its toggle.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 1176
-# The clocks are asynchronous, so hold between them has no meaning; the synchronizers absorb any arrival.
+# The clocks are asynchronous, so no hold relation exists between them. The synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
