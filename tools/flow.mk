@@ -155,6 +155,7 @@ eqcheck: place
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	RESULTS_DIR=$(RESULTS) STEP=$(EQ_LAST) NETLIST_FILE=$(EQ_DIR)/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
+	  $(if $(SYNTH_BOXES),NETLIST_TIE_BLOCK_PINS='scan_in*') \
 	  $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	$(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(SYNTH_BOXES)) \
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1
