@@ -7,4 +7,24 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
+
+# PARTITION SCAN INPUTS
+# A partition is a black box to the proof, which can't see that its scan inputs only reach scan flops held
+# in capture. Its scan inputs go back to the constant low of the RTL in this copy.
+if {[info exists ::env(NETLIST_TIE_BLOCK_PINS)]} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] proof_scan_tie]
+  set tie_net [odb::dbNet_create $block proof_scan_low]
+  [$tie findITerm L] connect $tie_net
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match $::env(NETLIST_TIE_BLOCK_PINS) [[$iterm getMTerm] getName]]} {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+    }
+  }
+}
 write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_FILE)

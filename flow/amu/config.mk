@@ -34,3 +34,6 @@ export SCAN_PARTITIONS = u_collect0 u_collect1 u_collect2 u_collect3
 export SCAN_PARTITION_CHAINS = 4
 
 include $(PROJECT_FLOW)/amu/place.mk
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/mesh_rc.tcl

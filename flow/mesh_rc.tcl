@@ -1,0 +1,5 @@
+# MESH LAYER RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the supply analysis, so the extraction rules'
+# figures are set here.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
