@@ -34,26 +34,38 @@ module amu_credit_return
 
   // OWED CREDITS
   // Two frees can come in one cycle, so credits not yet returned are counted and returned one per cycle.
-  logic [OWED_WIDTH-1:0] owed;
-  logic [OWED_WIDTH-1:0] freed;
-  logic [OWED_WIDTH-1:0] total;
+  // The frees arrive late (a pop waits for the partition's ready), so every count is formed ahead and
+  // the number of frees only selects one.
+  logic [OWED_WIDTH-1:0]          owed;
+  logic [OWED_WIDTH-1:0]          base;
+  logic [EVENTS:0][OWED_WIDTH-1:0] next_owed;
+  logic [EVENTS:0]                next_credit;
+  logic [$clog2(EVENTS + 1)-1:0]  freed;
+
+  assign base = owed + (start ? OWED_WIDTH'(CREDITS) : '0);
+
+  assign next_credit[0] = base != '0;
+  assign next_owed[0] = (base != '0) ? base - 1'b1 : '0;
+
+  for (genvar count = 1; count <= EVENTS; count++) begin : g_count
+    assign next_credit[count] = 1'b1;
+    assign next_owed[count] = base + OWED_WIDTH'(count - 1);
+  end
 
   always_comb begin
     freed = '0;
     for (int event_index = 0; event_index < EVENTS; event_index++) begin
-      freed = freed + OWED_WIDTH'(free[event_index]);
+      freed = freed + $bits(freed)'(free[event_index]);
     end
   end
-
-  assign total = owed + freed + (start ? OWED_WIDTH'(CREDITS) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= '0;
       credit <= 1'b0;
     end else begin
-      credit <= total != '0;
-      owed <= (total != '0) ? total - 1'b1 : '0;
+      credit <= next_credit[freed];
+      owed <= next_owed[freed];
     end
   end
 
