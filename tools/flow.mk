@@ -81,7 +81,7 @@ FLOOR_FILES = flow/$(LEVEL)/config.mk flow/common.mk flow/outline.tcl flow/scan_
 MACRO_FILES = flow/macros_$(LEVEL).tcl
 TAP_FILES = flow/common.mk
 PDN_FILES = flow/pdn_$(LEVEL).tcl
-PLACE_FILES = flow/$(LEVEL)/place.mk flow/pins_$(LEVEL).tcl flow/scan_stitch.tcl
+PLACE_FILES = flow/$(LEVEL)/place.mk flow/pins_$(LEVEL).tcl flow/scan_stitch.tcl flow/repair_dont_use.tcl
 
 define flow_step
 	$(STAMP) $(RESULTS)/$(1).key $(RESULTS)/$(2).key $(3) -- \
