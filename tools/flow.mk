@@ -39,10 +39,15 @@ FAST_CELL_LIBS = $(foreach vt,$(VT_NAMES),\
 MACRO_LIBS = $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_256x34.lib $(KIT_LIBS)/fakeram7_256x32.lib
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# The partition's slow view joins the top once the partition has been placed
+# The top takes the partition as a hardened block, so the partition is placed and its views are written first
 PARTITION_VIEW = $(abspath $(BUILD))/amu_collect/views/amu_collect_slow.lib
-PARTITION_LIBS = $(if $(filter amu,$(LEVEL)),$(wildcard $(PARTITION_VIEW)))
+PARTITION_LIBS = $(if $(filter amu,$(LEVEL)),$(PARTITION_VIEW))
 SYNTH_BOXES = $(if $(filter amu,$(LEVEL)),amu_collect)
+PARTITION_FIRST = $(if $(filter amu,$(LEVEL)),partition)
+
+.PHONY: partition
+partition:
+	$(MAKE) --no-print-directory place LEVEL=amu_collect
 
 # Platform bars, cells without a scan twin, and no SLVT register, latch or clock gate
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
@@ -54,7 +59,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
 
 # SYNTHESIS
 .PHONY: synth
-synth: platform
+synth: platform $(PARTITION_FIRST)
 	mkdir -p $(SYNTH_DIR)
 	$(STAMP) $(SYNTH_DIR)/synth.key --log $(SYNTH_DIR)/synth.log $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(PARTITION_LIBS) -- \
 	  env SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
