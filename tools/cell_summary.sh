@@ -1,5 +1,4 @@
 #!/bin/bash
-# Cell, flip-flop, macro and threshold counts from a cell count report of the synthesis.
 set -eo pipefail
 awk '
   NF == 3 && $3 ~ /_ASAP7_75t_/ {

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs a command only when the content of its inputs or the command changed.
-# usage: stamp.sh KEY_FILE [--log LOG_FILE] INPUTS.. -- COMMAND..
 set -eo pipefail
 key_file=$1
 shift
