@@ -1,0 +1,34 @@
+Runs
+====
+
+One row per run that decided something. Slack is the functional mode at the slow corner (SS)
+with scan flip-flops in place, 5% derate, 35 ps setup and 8 ps hold uncertainty. Before the
+clock tree the clocks are ideal and hold is indicative only. Area is standard-cell area
+without macros. "Commit" is the commit whose RTL and scripts the run used.
+
+=====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
+run    level        stage           commit       WNS ps    TNS ps  hold ps   overflow  DRC    area um2
+=====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
+P01    amu_collect  synthesis       86e36e8      --        --      --        --        --     9,408
+P02    amu_collect  synthesis       86e36e8      --        --      --        --        --     7,274
+P03    amu          placement       c481fc6*     -122      --      --        --        --     --
+P04    amu_xbar     synthesis       9ae3348      (+416)    --      --        --        --     4,343
+P05    amu          placement       86e36e8      +34.4     0       +21.0     none      --     8,279
+P06    amu_collect  placement       86e36e8      +61.1     0       +9.7      none      --     7,274
+=====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
+
+Synthesis slacks in parentheses are the synthesis tool's own estimate with wires by fan-out
+and no repair, so they only rank paths. The cell area at P05 and P06 is the synthesized
+netlist's, the figure the floorplan is sized from. P01 sets ``TAGS_PER_BANK`` to 256 in a
+scratch copy of that commit. P03 (marked *) ran on that commit with partition files that were
+not yet committed, so it cannot be rebuilt exactly.
+
+Records
+-------
+
+* ``sizing.rst``: P01 and P02, the first synthesis of the partition and the choice of
+  ``TAGS_PER_BANK``.
+* ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
+  top's logic in the north band.
+* ``partition_placement.rst``: P06.
+
