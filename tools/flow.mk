@@ -2,7 +2,7 @@ comma := ,
 
 # LEVEL AND FOLDERS
 LEVEL ?= amu_collect
-FLOW_THREADS := 8
+FLOW_THREADS := $(THREADS)
 LEVEL_BUILD = $(abspath $(BUILD))/$(LEVEL)
 SYNTH_DIR = $(LEVEL_BUILD)/synth
 FLOW_DIR = $(LEVEL_BUILD)/flow
@@ -45,9 +45,12 @@ PARTITION_LIBS = $(if $(filter amu,$(LEVEL)),$(PARTITION_VIEW))
 SYNTH_BOXES = $(if $(filter amu,$(LEVEL)),amu_collect)
 PARTITION_FIRST = $(if $(filter amu,$(LEVEL)),partition)
 
+# A top taken past placement needs the routed partition, its GDS and its views from the routed layout
+PARTITION_STAGE = place
+
 .PHONY: partition
 partition:
-	$(MAKE) --no-print-directory place LEVEL=amu_collect
+	$(MAKE) --no-print-directory $(PARTITION_STAGE) LEVEL=amu_collect THREADS=$(THREADS)
 
 # Platform bars, cells without a scan twin, and no SLVT register, latch or clock gate
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
@@ -61,7 +64,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
 .PHONY: synth
 synth: platform $(PARTITION_FIRST)
 	mkdir -p $(SYNTH_DIR)
-	$(STAMP) $(SYNTH_DIR)/synth.key --log $(SYNTH_DIR)/synth.log $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk $(PARTITION_LIBS) -- \
+	$(STAMP) $(SYNTH_DIR)/synth.key --log $(SYNTH_DIR)/synth.log $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(PARTITION_LIBS) -- \
 	  env SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
 	    SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(PARTITION_LIBS)" \
 	    SYNTH_TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS)" \
@@ -128,22 +131,70 @@ place: floorplan
 	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/3_6_place_repair_timing.def
 	$(if $(filter amu_collect,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=amu_collect)
 
+# CLOCK TREE
+# The stock tree step starts from the copy of detailed placement, so the repaired placement takes its place.
+CTS_FILES = flow/$(LEVEL)/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(FUNC_SDC) $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl)
+
+.PHONY: cts
+cts: place
+	$(STAMP) $(RESULTS)/4_1_cts.key $(RESULTS)/3_6_place_repair_timing.key $(CTS_FILES) -- \
+	  sh -c 'cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && $(ORFS) do-4_1_cts do-4_cts && \
+	    RESULTS_DIR=$(RESULTS) STEP=4_1_cts $(SAVE_DEF)'
+	grep -A1 "^worst slack\|^tns\|skew" $(FLOW_DIR)/logs/asap7/$(LEVEL)/base/4_1_cts.log | tail -12
+
+# ROUTING
+ROUTE_FILES = flow/$(LEVEL)/route.mk $(wildcard flow/route_$(LEVEL).tcl)
+
+.PHONY: grt route
+grt: cts
+	$(call flow_step,5_1_grt,4_1_cts,$(ROUTE_FILES))
+	grep "overflow\|worst slack\|tns" $(FLOW_DIR)/logs/asap7/$(LEVEL)/base/5_1_grt.log | tail -8
+
+route: grt
+	$(call flow_step,5_2_route,5_1_grt,$(ROUTE_FILES))
+	$(call flow_step,5_3_fillcell,5_2_route,$(ROUTE_FILES),do-5_route do-5_route.sdc)
+
+# FINISH AND GDS
+# The final step writes 6_final.odb, .def, .v and .spef; the GDS merges the memories' and partitions' GDS.
+FINAL_FILES = flow/mesh_rc.tcl $(wildcard flow/bumps_$(LEVEL).tcl)
+
+.PHONY: final gds
+final: route
+	$(call flow_step,6_1_fill,5_3_fillcell,$(FINAL_FILES),do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+gds: final
+	$(STAMP) $(RESULTS)/6_final_gds.key $(RESULTS)/6_1_fill.key $(if $(PARTITION_LIBS),$(VIEW_DIR)/amu_collect.gds) -- \
+	  sh -c 'rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds && $(ORFS) do-gds'
+	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_STAGE=route
+	$(if $(filter amu_collect,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=amu_collect THREADS=$(THREADS))
+
+# The top's tree and routing stand on the routed partition
+cts: PARTITION_STAGE = $(if $(filter amu,$(LEVEL)),gds,place)
+
 # PARTITION VIEWS
+# From the routed partition with its extracted parasitics once it exists, else from placement. Each corner
+# is written in a session of its own, so that a view carries only its own corner's delays.
 VIEW_DIR = $(abspath $(BUILD))/amu_collect/views
+VIEW_STEP = $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_6_place_repair_timing)
+VIEW_KEY = $(if $(filter 6_final,$(VIEW_STEP)),$(RESULTS)/6_1_fill.key,$(RESULTS)/3_6_place_repair_timing.key)
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 
 .PHONY: views
 views:
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEW_DIR)/view_func.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; \
+	  if [ $$corner = typical ]; then libs="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  if [ $$corner = fast ]; then libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  $(STAMP) $(VIEW_DIR)/views_$$corner.key --log $(VIEW_DIR)/views_$$corner.log \
-	    $(RESULTS)/3_6_place_repair_timing.key $(VIEW_DIR)/view_func.sdc flow/views.tcl -- \
-	    env RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing KIT=$(KIT) VIEW_LIBS="$$libs" \
+	    $(VIEW_KEY) $(VIEW_DIR)/view_func.sdc flow/views.tcl -- \
+	    env RESULTS_DIR=$(RESULTS) STEP=$(VIEW_STEP) KIT=$(KIT) VIEW_LIBS="$$libs" \
 	      VIEW_SDC=$(VIEW_DIR)/view_func.sdc VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
 	      $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl; \
 	done
+	if [ $(VIEW_STEP) = 6_final ]; then cp $(RESULTS)/6_final.gds $(VIEW_DIR)/amu_collect.gds; fi
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
