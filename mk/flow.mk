@@ -23,7 +23,8 @@ platform: $(PLATFORM_COPY)/config.mk
 PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach name,$(MACRO_ALLOW),$(PLATFORM_COPY)/lef/$(name).lef) \
   $(if $(filter amu,$(LEVEL)),$(abspath $(BUILD))/amu_collect/views/amu_collect.lef)
-PICTURE_PNG = $(abspath $(BUILD))/$(LEVEL)/$(LEVEL)_place.png
+PICTURE_STAGE ?= place
+PICTURE_PNG = $(abspath $(BUILD))/$(LEVEL)/$(LEVEL)_$(PICTURE_STAGE).png
 PICTURE_RESOLUTION = $(if $(filter amu,$(LEVEL)),0.25,0.25)
 
 .PHONY: picture

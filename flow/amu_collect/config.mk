@@ -22,3 +22,5 @@ export PDN_TCL = $(PROJECT_FLOW)/pdn_amu_collect.tcl
 export SCAN_CHAIN_CLOCKS = clk_core:4
 
 include $(PROJECT_FLOW)/amu_collect/place.mk
+include $(PROJECT_FLOW)/amu_collect/cts.mk
+include $(PROJECT_FLOW)/amu_collect/route.mk

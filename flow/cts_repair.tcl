@@ -1,0 +1,99 @@
+# MEMORY CLOCK PINS ONTO THE REGISTER TREE
+# Each memory's clock pin joins the nearest leaf net that clocks registers with the clock's own polarity.
+set block [ord::get_db_block]
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[regexp {^(SDF|DFF|ASYNC)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Leaf nets by a walk from each clock port through buffers and inverters
+set leaves {}
+foreach clock_port $::env(TREE_CLOCK_PORTS) {
+  set start [[$block findBTerm $clock_port] getNet]
+  set pending [list [list $start 0]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_register_clock $iterm]} {
+        set clocks_registers 1
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+        set output [tree_output [$iterm getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master_name]}]]
+        }
+      }
+    }
+    if {$clocks_registers && !$inverted} {
+      lappend leaves $net
+    }
+  }
+}
+
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name old_net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best "NULL"
+  set best_distance 1e18
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 931 "no register leaf net for $inst_name"
+  }
+  $pin connect $best
+  puts [format "Memory %s clocked from %s, %.1f um from its driver" $inst_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# CONSTRAINTS WITH THE TREE
+# The SDC propagates the clock and takes the port budgets from the mean register arrival once the tree
+# stands. The flow has dropped its own copy of the path by now, so it comes from the project's variable.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# TIMING REPAIR AT BOTH CORNERS
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -digits 1
