@@ -26,7 +26,7 @@ An atomic passes through the block in this order:
    with an error completion and goes no further.
 2. ``amu_hazard`` looks the line up in the four way macros. It either allocates a way,
    whose (set, way) is the tag, or holds the atomic, and every atomic behind it, until a
-   completion frees the entry that blocks it.
+   completion frees the entry that blocks it or the expander has room for it.
 3. ``amu_expand`` reads the group's row from the four group table macros, opens the tag's
    context in its partition and sends one member request per valid entry at the east
    edge, one per cycle. A group without a valid entry is answered with an error completion.
@@ -49,11 +49,11 @@ Levels and names
 item                       name
 =========================  ==========================================================
 levels                     ``amu`` (top), ``amu_collect`` (partition)
-partition instances        ``u_collect0`` to ``u_collect3``, partition P owns tags 256P to 256P+255
+partition instances        ``u_collect0`` to ``u_collect3``, partition P owns tags 256P to 256P+127
 clocks                     ``clk_core`` (850 MHz), ``clk_ring`` (50 MHz, asynchronous)
 resets                     ``rst_core_n``, ``rst_ring_n``, active low
 modes                      ``func``, ``shift`` (both clocks 100 MHz, ``scan_en`` and ``test_mode`` high)
-sizing parameter           ``TAGS_PER_BANK``, planned 256, allowed 128 or 256
+sizing parameter           ``TAGS_PER_BANK`` = 128 (allowed 128 or 256, planned 256)
 =========================  ==========================================================
 
 Units and pipelines
@@ -94,6 +94,20 @@ lookup starts at most every second cycle and reads and inserts alternate on the 
 port. This matches the two flits of an atomic. The insert decided at H+4 is written at
 H+5, so the next lookup, which reads the macros at H+4, takes that way from the decision
 register instead of the macro.
+
+An atomic in the compare stage is held, and no header is taken behind it, in three cases:
+
+- Its line is in flight. It waits for the completion that frees that entry.
+- Its set is full (four entries, or two with ``TAGS_PER_BANK`` of 128). It waits for a
+  free in the set.
+- The expander's queue of allocated atomics is full (``alloc_ready`` low). This is
+  back-pressure from the member request link, because a 16-member atomic takes 16 cycles
+  to send and atomics can arrive every second cycle. The atomic is allocated in the first
+  cycle in which the queue has room.
+
+A held atomic keeps taking the frees of its set, so its decision always uses the current
+valid bits. The bound of 4 edges applies without contention, which excludes all three
+holds.
 
 The expander holds up to four allocated atomics and two operands. It reads all 16 entries
 of a group in one access (64 bits from each macro) into a row register, and reads the next
@@ -261,62 +275,107 @@ to keep their arrival within 30 ps of the mean.
 
 At the partition boundary every port is registered on both sides except ``rsp_ready`` and
 ``cpl_ready``. A registered port gives 60% of the period (706 ps) to the top, which carries
-the long wire to the lower partitions, and 40% to the partition. The two ready signals get
-half a period (588 ps) on each side.
+the long wire to the lower partitions, and the rest less the uncertainty to the partition.
+The two ready signals get half a period (588 ps) on each side. The partition's constraints
+and sign-off configuration hold these budgets:
+
+=====================  ============  ======  ==================================================
+partition ports        outside       inside  ports
+=====================  ============  ======  ==================================================
+registered inputs      706 ps (60%)  435 ps  ``rsp_valid``, ``rsp_index``, ``rsp_data``, ``open_*``,
+                                             ``cfg_valid``, ``cfg_index``, ``cfg_data``,
+                                             ``rst_core_n``, scan inputs, to the input registers
+registered outputs     706 ps (60%)  435 ps  ``cpl_*`` but ``cpl_ready``, ``cfg_corrected``,
+                                             ``cfg_uncorrected``, ``cfg_stale``, ``scan_out``,
+                                             from the output registers
+ready signals          588 ps (50%)  553 ps  ``rsp_ready`` out, ``cpl_ready`` in
+every port, ``shift``  4 ns (40%)
+=====================  ============  ======  ==================================================
+
+The top must meet the complement, register to partition pin within 706 ps less its skew
+for inputs and pin to register within 435 ps for outputs. ``rst_core_n`` is the top's
+synchronous reset from its second reset flip-flop and is timed as a registered input, so
+the partition's reset tree to its 13,208 flip-flops must fit in the 435 ps inside. A local
+retiming flip-flop would relieve it. Flat timing across the two levels is not yet checked.
 
 Latencies
 ~~~~~~~~~
 
 ===================================  ==========  ========  ========================================
-latency                              bound       planned   bench figure
+latency                              bound       planned   measured
 ===================================  ==========  ========  ========================================
-header capture to hazard decision    at most 4   4         ``hazard_latency_cycles``
-partition input to write-back        at most 7   6         ``writeback_latency_cycles``
-top response path, port to C0        exactly 3   3         the latency run counts from E+3
-open to context, before a response   at least 4  4         follows from the member time of 2 cycles
+header capture to hazard decision    at most 4   4         4 (``hazard_latency_cycles``)
+partition input to write-back        at most 7   6         6 (``writeback_latency_cycles``)
+top response path, port to C0        exactly 3   3         not measured (the latency run assumes 3)
+open to context, before a response   at least 4  4         not measured (follows from the member
+                                                           time of 2 cycles)
 ===================================  ==========  ========  ========================================
 
-The bench's latency run measures both figures with no contention (Opotiki-AMU rebank
-record lists the measured values).
+Both measured figures come from the testbench's latency run at commit f0822f5, with no
+contention, taken from the macro models' access records over six atomics. The write-back
+figure counts from E+3, so it holds only if the top's response path takes exactly 3 edges,
+which no run checks on its own.
 
 Throughput
 ~~~~~~~~~~
 
-=================================  ===================  ==========================================================
-figure                             goal                 traffic shape
-=================================  ===================  ==========================================================
-``member_requests_per_kcycle``     at least 950         sustained workload of 16-member groups on random lines,
-                                                        responses 2 to 20 cycles after each request, counted over
-                                                        2000 cycles after a warm-up
-``responses_per_kcycle``           at least 3800        burst of four atomics allocated back to back on random
-                                                        lines, one per partition, each atomic's 16 responses held
-                                                        and then returned on one link back to back, all four links
-                                                        together, counted from the first to the last response
-``responses_spread_per_kcycle``    none, measured       the same four atomics, each link returning
-                                                        AAAABBBBCCCCDDDD (four members of each atomic in turn)
-interleaved tags                   one per two cycles   distinct tags in one partition that each need a read and
-                                                        a write
-=================================  ===================  ==========================================================
+=================================  ===================  ========  ==================================================
+figure                             goal                 measured  traffic shape
+=================================  ===================  ========  ==================================================
+``member_requests_per_kcycle``     at least 950         1000      sustained workload of 16-member groups on random
+                                                                  lines, responses 2 to 20 cycles after each
+                                                                  request, counted over 2000 cycles after a warm-up
+``responses_per_kcycle``           at least 3800        4000      burst of four atomics allocated back to back, one
+                                                                  per partition, each atomic's 16 responses held and
+                                                                  then returned on one link back to back, all four
+                                                                  links together, counted from the first to the
+                                                                  last response, 16 bursts
+``responses_spread_per_kcycle``    none, measured       3200      the same four atomics, each link returning
+                                                                  AAAABBBBCCCCDDDD (four members of each atomic in
+                                                                  turn), 6 bursts
+interleaved tags                   one per two cycles   not run   distinct tags in one partition that each need a
+                                                                  read and a write
+=================================  ===================  ========  ==================================================
+
+The measured figures come from the testbench's workload and burst runs at commit f0822f5.
+No run measures the interleaved rate. The backpressure run sends that traffic, but checks
+only that every response is absorbed.
 
 Member requests leave at one per cycle, so responses can exceed one per cycle only for as
 long as the members hold them back. The burst figure is therefore counted over the window
 of the returned responses and not over a fixed 1000 cycles.
 
+With ``TAGS_PER_BANK`` of 128 a tag's partition is ``{set[1], set[0] ^ way}`` with way 0
+or 1, so a set reaches only the two partitions whose bit 1 equals ``set[1]``. Four atomics
+on random lines therefore do not always reach four partitions, however the free way
+rotates. The burst run chooses its four addresses so that two sets have ``set[1]`` = 0
+and two have ``set[1]`` = 1, in the order the rotation needs, and fails if two atomics of
+a burst share a partition. Its figures therefore hold for the traffic shape above, not
+for four random lines.
+
 The response credits stay shared by the four partitions. In the spread traffic all four
 links first serve one partition, so the other partitions' responses wait behind the shared
 credits. Separate queues sized for full rate, six entries of 288 bits for each partition
 on each link, would hold 16 x 6 x 288 = 27,648 flip-flops, more than all of the top's own
-storage. The case therefore stays open with its measured figure (Opotiki-AMU design review).
+storage. The case therefore stays open with its measured figure of 3200 responses per 1000
+cycles against 4000 for the burst (Opotiki-AMU design review, S6).
 
 Tags per bank
 ~~~~~~~~~~~~~
 
-``TAGS_PER_BANK`` is planned at 256, which gives 1024 tags and as many atomics in flight.
-At 128 only ways 0 and 1 are allocated, the index inside a partition is
-``{set[7:2], set[0]}``, 512 atomics are in flight and the context shrinks from 7,424 to
-3,712 flip-flops a partition. The data macros keep 256 rows at either value. The final
-value is chosen from the first trial synthesis. We keep 256 if the partition fits its
-outline at 56% and meets timing, and otherwise go to 128.
+``TAGS_PER_BANK`` was planned at 256 (1024 tags), to be kept if the partition fit its
+outline at 56% and met timing. The first synthesis of the partition at commit 86e36e8
+gave 63,284 cells and 16,922 flip-flops at 256 (run P01) and 48,638 cells and 13,208
+flip-flops at 128 (run P02), against the plan's 24,000 cells (Partition sizing and
+TAGS_PER_BANK record). 128 is the value nearest the planned size, so the design is built
+with 128.
+
+At 128, 512 atomics are in flight, the index inside a partition is
+``{1'b0, set[7:2], set[0]}``, the context shrinks from 7,424 to 3,712 flip-flops a
+partition and a set is full with two atomics. Only hazard ways 0 and 1 are allocated.
+Ways 2 and 3 keep their macros and are read on every lookup, but never hold an entry at
+this setting. The data macros keep 256 rows, of which rows 0 to 127 are used. Everything
+stays correct at 256, and the reference model reads the value from the package.
 
 Clocks and resets
 -----------------
@@ -402,12 +461,14 @@ stitches the flip-flops by location after a first global placement.
 ================================  ========================  =========================
 chain                             flip-flops (estimate)     shift time at 100 MHz
 ================================  ========================  =========================
-partition chain                   about 4,200               42 us
-top chain 0 to 15                 about 1,150 + 4,200       54 us
+partition chain                   about 3,300               33 us
+top chain 0 to 15                 about 1,100 + 3,300       44 us
 top chain 16 (ring)               about 300                 3 us
 ================================  ========================  =========================
 
-The counts are estimates from the storage below and are to be measured after stitching.
+The counts divide the synthesized flip-flops (13,208 a partition in P02, 18,171 of the
+top's own in P05) evenly over the chains, and the ring domain's count is an estimate from
+its storage. The chains' real lengths are not yet measured from the stitched netlists.
 Clock gates take ``scan_en`` or ``test_mode`` on their enable override, and ``scan_en``
 gets its own buffer tree. Configuration is undefined after a scan test, as after power-up.
 
@@ -426,33 +487,56 @@ Outline
 ~~~~~~~
 
 Both levels start at 56% utilization, counted as cells plus macros over the core area,
-with the partition outlines counted as macros at the top. The outline is derived from
-counted cells now and re-derived from the first synthesis, and is fixed at RTL freeze.
-The derivation uses 0.3645 um2 for a scan flip-flop (``SDFHx1``), 0.09 um2 for the mean of
+with the partition outlines counted as macros at the top. Each flip-flop is counted at the
+area of its scan twin, because scan flip-flops are swapped in after the floorplan. The
+plan estimate used 0.3645 um2 for a scan flip-flop (``SDFHx1``), 0.09 um2 for the mean of
 other cells, 702.24 um2 for a 256x64, 375.06 um2 for a 256x34 and 351.12 um2 for a 256x32.
+The outline below is derived from the synthesized netlists at commit 86e36e8 and is fixed
+at RTL freeze, which has not yet come.
 
-===================================  ===============  ===============  ==============================
-quantity                             plan estimate    storage count    first synthesis
-===================================  ===============  ===============  ==============================
-partition flip-flops                 11,500           16,850           to be measured by the first synthesis
-partition other cells                12,500           12,500 or more   to be measured by the first synthesis
-partition cell area                  5,317 um2        7,267 um2        to be measured by the first synthesis
-partition macros                     3,160 um2        3,160 um2        3,160 um2
-partition core at 56%                15,137 um2       18,619 um2       to be measured by the first synthesis
-partition outline                    123.0 x 123.0    136.5 x 136.5    to be measured by the first synthesis
-top own flip-flops                   not given        18,700           to be measured by the first synthesis
-top own cell area                    3,988 um2        8,436 um2        to be measured by the first synthesis
-top macros                           4,309 um2        4,309 um2        4,309 um2
-top core at 56%                      122,938 um2      155,756 um2      to be measured by the first synthesis
-top outline at 1.6:1                 277.2 x 443.5    312.0 x 499.2    to be measured by the first synthesis
-===================================  ===============  ===============  ==============================
+=================================  ================  =========================  =====
+quantity                           plan estimate     measured or derived        run
+=================================  ================  =========================  =====
+partition cells                    24,000            48,638                     P02
+partition flip-flops               11,500            13,208                     P02
+partition cell area, synthesized   5,317 um2         7,274 um2                  P02
+partition cell area, counted       5,317 um2         8,237 um2                  P06
+partition macros                   3,160 um2         3,160 um2
+partition core at 56%              15,137 um2        20,351 um2
+partition core                     123.0 x 123.0     142.7 x 142.8 um           P06
+partition die                                        143.7 x 143.9 um           P06
+top own cells                      18,000            47,667                     P05
+top own flip-flops                 not given         18,171                     P05
+top own cell area, synthesized     3,988 um2         8,279 um2                  P05
+top own cell area, counted         3,988 um2         9,604 um2                  P05
+top macros                         4,309 um2         4,309 um2
+four partitions at their die       60,516 um2        82,747 um2                 P06
+top core at 56%                    122,938 um2       172,607 um2
+top core at 1.6:1                  277.2 x 443.5     328.5 x 525.7 um           P05
+top die                                              332.8 x 530.0 um, 1.60     P05
+utilization, counted               56%               56% at both levels         P05, P06
+channels between partitions        10 um or less     8.6 to 8.7 um              P05
+=================================  ================  =========================  =====
 
-The plan estimate takes 24,000 cells a partition and 18,000 of the top's own, with the top's
-cells at the partition's mean area. The storage count adds up the registers that the units
-above hold, and keeps the plan's figure for the other cells, so it is a lower bound.
+The counted cell areas are read from the floorplan step's outline report, which gives
+exactly the dies of P05 and P06. The run records do not list them. The cores follow from
+them: (8,237 + 3,160) / 0.56 = 20,351 um2 for the partition, a square of 142.7 um rounded
+up to whole sites and rows, and (9,604 + 4,309 + 82,747) / 0.56 = 172,607 um2 for the top,
+328.5 um wide at 1.6:1. The dies add a margin of 0.54 um and 2.16 um. The top's own
+flip-flops include the 12 stages of the four reset synchronizers, which are not scan
+flip-flops. The placed
+figures (52,887 partition cells and 58,580 top cells after repair) are in the placement
+records.
+
+Both levels are about twice the plan's cell estimate, so the requirement's total of about
+114,000 cells is not reached. The plan's estimate counted the context and the pipeline but
+left out most of the two partition buffers, whose depths follow from the ready rule
+("Partition buffers" above). The storage count below, made at 256 tags, gave 16,850
+partition flip-flops, and the synthesis at 256 (P01) gave 16,922. At 128 the context drops
+by 3,712, which leaves about 13,100 against the 13,208 of P02.
 
 ======================================  ============  ========================================
-partition storage                       flip-flops    from
+partition storage at 256 tags           flip-flops    from
 ======================================  ============  ========================================
 context                                 7,424         256 tags x 29 bits
 pipeline C0 to C6                       2,851         value, data, check and control per stage
@@ -464,28 +548,38 @@ input registers, ready, pulses          60
 
 The top's own storage is led by the four link buffers (8,448), the ingress buffer (2,152),
 the four partition output registers and link port registers (2,132), the completion inputs
-(1,128) and the hazard valid bits (1,024).
+(1,128) and the hazard valid bits (1,024), about 18,700 flip-flops in the plan's count
+against the 18,171 of P05.
 
 Top arrangement
 ~~~~~~~~~~~~~~~
 
-The top is taller than wide, about 1.6:1. The four partitions fill the south in two columns
-and two rows, all unrotated, with plain channels of 10 um or less between them. All of the
-top's own logic stands in the north band above them, which is about 187 um high at the
-plan estimate:
+The top is taller than wide, 1.60:1 at the measured outline. The four partitions fill the
+south in two columns and two rows, all unrotated, with plain channels of 8.64 um between
+them and 5.4 um gaps below and above them. All of the top's own logic stands in the north
+band above them. At the measured outline the band is about 218 um high (525.7 um of core
+less two partitions, one channel and the two gaps):
 
 - Ingress and completion registers at the west edge, next to their pins.
-- The four hazard ways beside them, as two pairs, each pair mirrored so that its pin edges
-  face a common channel with the compare logic.
-- The expander and the four group table macros towards the east edge, arranged the same
-  way, and the member request and response link registers at the east edge.
+- The four hazard ways in one column beside them, mirrored so that their pins face east
+  to the compare and allocation logic.
+- The expander and the four group table macros in one column towards the east edge, pins
+  facing east to the expander and the member request registers, and the member request
+  and response link registers at the east edge.
 - The link buffers, the matching and the completion arbiter above the partitions, each
   partition's output register above its column.
 - The ring unit at the north edge centre.
 
-A column of four macros would take 174 um with its halos, nearly the whole band, so the
-macros stand in pairs. Every macro keeps a 2 um halo, and its pin edge faces a logic area
-with room for hold buffers at each input. The upper partitions face the north band with
+A column of four macros is 184 um with 5.4 um between macros, which fits the band at the
+measured outline (at the plan estimate it did not, and the macros were to stand in pairs).
+Every macro keeps a halo, and a soft keep-out of 3.24 um along its pin edge leaves room for
+hold buffers at each input. A soft keep-out over the partitions and channels holds the
+top's logic in the band during global placement (Top placement record).
+
+The band is about 15% full (P05). The top's outline follows from the partitions and the
+1.6 ratio, not from the top's own logic: 56% counted over the whole core with the
+partitions as full blocks leaves almost all of the free area above them. The logic crowds
+along the band's lower edge, next to the partitions. The upper partitions face the north band with
 their north edges. The lower pair is reached through the channel between the rows, over
 the upper pair on M6 and M7, about 620 wires each.
 
@@ -501,8 +595,8 @@ south    ``clk_core`` and ``rst_core_n`` at the centre, ``scan_en``,          38
 =======  ==================================================================  ======
 
 Pins on the west and east edges use M4 and M6, pins on the north and south edges M5 and
-M7. The east edge holds 1,482 pins in about 187 um, a pitch of 0.13 um, against 0.048 um
-for M4 and 0.064 um for M6. The order of the pins for the crossbar neighbors is written by
+M7. The east edge holds 1,482 pins in the band less 5 um at each end, about 216 um, a pitch
+of about 0.15 um, against 0.048 um for M4 and 0.064 um for M6. The order of the pins for the crossbar neighbors is written by
 the flow (Opotiki-AMU integration notes).
 
 Partition arrangement
@@ -512,8 +606,9 @@ The partition is near square. Its pins are all on its north edge on M5, about 62
 ``clk_core`` at the centre, ``rst_core_n`` and the scan ports beside it, ``rsp_`` and
 ``open_`` on the east half and ``cpl_`` and ``cfg_`` on the west half. Data macros 0 and 1
 stand in a column at the west edge, mirrored so that their pins face east, and data macros
-2 and 3 in a column at the east edge with their pins facing west. The check macro stands
-at the middle of the south edge. The context, the pipeline and the buffers fill the area
+2 and 3 in a column at the east edge with their pins facing west, both columns from the
+south edge. The check macro stands just west of the middle of the south edge, mirrored so
+that its pins face the correction logic. The context, the pipeline and the buffers fill the area
 between the columns, with the correction and encode logic next to the macro pins.
 
 Layers
@@ -577,16 +672,41 @@ The bump plan is given as sources on M9. One VDD and one VSS source stand in eve
 by 40 um tile of the die, VDD at the tile's centre and VSS at its corner, each on the
 nearest M9 strap of its net. At the plan estimate that is 7 x 11 sources for each net.
 
-Figures still to be measured
-----------------------------
+Measured figures
+----------------
+
+Figures measured so far, with the run that made them. The P runs are listed in the runs
+table, and the bench runs are the testbench's runs at the commit given.
+
+========================================  ==============================================  ====================
+figure                                    measured                                        run
+========================================  ==============================================  ====================
+cells, partition                          48,638 synthesized, 52,887 placed               P02, P06
+flip-flops, partition                     13,208                                          P02
+cells, top's own                          47,667 synthesized, 58,580 placed               P05
+flip-flops, top's own                     18,171                                          P05
+outline, partition                        die 143.7 x 143.9 um, 56% counted               P06
+outline, top                              die 332.8 x 530.0 um, 1.60, 56% counted         P05
+SLVT share, placed                        2.6% partition, 3.3% top                        P06, P05
+setup, placed with ideal clocks (SS)      +61.1 ps partition, +34.4 ps top                P06, P05
+hold, placed with ideal clocks            +9.7 ps partition, +21.0 ps top (indicative)    P06, P05
+shift mode, placed                        +5.5 ns partition, +538 ps top                  P06, P05
+hazard and write-back latency             4 and 6 cycles                                  bench latency, f0822f5
+member requests per 1000 cycles           1000                                            bench workload, f0822f5
+responses per 1000 cycles, burst          4000                                            bench burst, f0822f5
+responses per 1000 cycles, spread         3200                                            bench burst, f0822f5
+========================================  ==============================================  ====================
+
+Not yet measured:
 
 ========================================  ==================================================
 figure                                    source
 ========================================  ==================================================
-cell and flip-flop counts, both levels    to be measured by the first synthesis
-outline and utilization, both levels      to be measured by the first synthesis
-SLVT share                                to be measured by the first synthesis
-partition clock latency                   the partition's timing view
-both latencies, all throughputs           the bench runs latency, workload and burst
+partition clock latency, clock slew       the clock tree runs and the partition's timing view
+setup and hold with real clocks, hold     the routed runs, at SS and FF
+at FF
+routing, DRC and antennas                 the routed runs
 power and IR drop                         the first routed run
+scan chain lengths                        the stitched netlists
+interleaved rate, one per two cycles      no bench run measures it yet
 ========================================  ==================================================
