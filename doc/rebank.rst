@@ -23,7 +23,10 @@ group table         4       entries 4m to 4m+3, entry 4m+i at      group
 The data table is 256 rows of 256 value bits and 32 check bits. Each (72,64) SEC-DED word
 lies in one data macro and one byte of the check macro, so the four corrections at C3 are
 independent and each takes its inputs from two macros. All five macros of a partition are
-read and written together, with one enable, one write strobe and one address.
+read and written together, with one enable, one write strobe and one address. The design
+is built with ``TAGS_PER_BANK`` of 128, chosen from the first synthesis of the partition
+(runs P01 and P02, Partition sizing and TAGS_PER_BANK record), so only rows 0 to 127 hold
+tags. The macros keep 256 rows, so 256 remains possible without a change of macro.
 
 The group table is 256 groups of 16 entries of 16 bits. A group's row in all four macros
 is read in one access, which gives the expander all 16 entries at once. A ring command for
@@ -51,14 +54,21 @@ path, so the macros stand on both side edges of the partition and the south edge
 their pin edges facing the correction logic and the C2 registers next to their pins.
 
 The testbench measures both latencies in its latency run, from the macro models' access
-records, with no contention.
+records, with no contention. The figures below are from that run at commit f0822f5, the
+worst of six atomics. They rest on the macro models and the RTL, so they count edges and
+say nothing of the macro's clock to output, which the kit gives in a typical view only.
 
-=============================  ==========  =======  ==================================
+=============================  ==========  =======  ========
 figure                         bound       planned  measured
-=============================  ==========  =======  ==================================
-``hazard_latency_cycles``      at most 4   4        to be filled from the bench run
-``writeback_latency_cycles``   at most 7   6        to be filled from the bench run
-=============================  ==========  =======  ==================================
+=============================  ==========  =======  ========
+``hazard_latency_cycles``      at most 4   4        4
+``writeback_latency_cycles``   at most 7   6        6
+=============================  ==========  =======  ========
+
+The hazard figure is counted from the edge that captures the header to the edge before the
+way macro's write. The write-back figure is counted from E+3, the edge at which the
+response is assumed to reach C0, to the edge at which all five macros of the partition
+capture the write, for the first two arrivals of each atomic.
 
 Removal of the withdrawn shape
 ------------------------------
