@@ -6,8 +6,9 @@ multicast atomic (min, max or first arrival, each with fetch) from the ingress c
 serializes it against atomics in flight to the same 64-byte line, sends one unicast member
 request per member of its group, combines the fetched values that the members return, and
 answers with one completion. This page gives what is seen at the ports and in the
-registers, which is what the testbench checks against. All sizes assume the planned
-``TAGS_PER_BANK`` of 256 unless stated.
+registers, which is what the testbench checks against. Sizes are given for
+``TAGS_PER_BANK`` of 128, the value the design is built with, and the text states where
+256 differs.
 
 Conventions
 -----------
@@ -25,8 +26,8 @@ Parameters
 =====================  =======  ==================================================
 name                   value    meaning
 =====================  =======  ==================================================
-``TAGS_PER_BANK``      256      tags owned by one collection partition (128 or 256)
-tags in flight         1024     four partitions, four times ``TAGS_PER_BANK``
+``TAGS_PER_BANK``      128      tags owned by one collection partition (128 or 256)
+tags in flight         512      four partitions, four times ``TAGS_PER_BANK``
 ``REQ_CREDITS``        8        ingress flits the block can hold
 ``RSP_CREDITS``        8        response flits each response link can hold
 ``LINK_START``         16       cycles from a reset release to the first initial credit
@@ -183,16 +184,26 @@ The line address is byte address bits 47:6. The set index is
 and the table stores ``line[41:8]`` (34 bits) in the way macros. Two atomics to the same
 64-byte line (also the two 32-byte halves of one line) are serialized. Atomics to
 different lines are never serialized, except that a full set holds an atomic until one
-of the set's four entries is freed.
+of the set's entries is freed. A set holds two atomics with ``TAGS_PER_BANK`` of 128 and
+four with 256.
 
-Atomics are decided in arrival order. An atomic that meets the same line in flight, or a
-full set, is held, and every later atomic waits behind it, until the blocking entry is
-freed by its completion.
+Atomics are decided in arrival order. An atomic is held, and every later atomic waits
+behind it, in three cases:
+
+* It meets the same line in flight. It waits until that entry is freed by its completion.
+* Its set is full. It waits until an entry of the set is freed.
+* The expander's queue of allocated atomics is full (four atomics that have not yet
+  started their member requests). It waits until the queue has room. This is
+  back-pressure from the member request link, which sends one member per cycle, so it
+  holds atomics in steady traffic of groups with more than two members at the full
+  ingress rate.
 
 The tag is the hazard entry: partition ``way ^ set[1:0]``, index ``set``. The free way is
 chosen whose partition comes next after the partition of the last allocation in the order
 0, 1, 2, 3. With ``TAGS_PER_BANK`` of 128 only ways 0 and 1 are allocated and the index is
-``{1'b0, set[7:2], set[0]}``.
+``{1'b0, set[7:2], set[0]}``, so a set reaches only the two partitions
+``{set[1], set[0] ^ way}``. Ways 2 and 3 are still read on every lookup but never hold an
+entry.
 
 Hazard latency: the edge that registers the hazard decision of an atomic comes at most 4
 edges after the edge that captures its header flit. The allocation is visible as the
@@ -376,7 +387,8 @@ Where requests meet
 case                                              outcome
 ================================================  ========================================================
 two atomics to one 64-byte line                   the second waits until the first completes
-set with four busy ways                           the atomic waits until one entry of the set is freed
+full set (every allocated way busy)               the atomic waits until one entry of the set is freed
+atomic while the expander's queue is full         held, with every later atomic, until the queue has room
 responses to one tag back to back, any gap        each response combines with the newest value of the tag
 one partition from four links                     round robin between the links, one per cycle
 group word under ring write and expander read     expander first, the ring access waits; order free
@@ -392,10 +404,11 @@ Traffic figures
 * Sustained workload: atomics to 16-member groups on random lines, responses returned 2
   to 20 cycles after each request. Member requests leave at one per cycle: at least 950
   per 1000 cycles in steady state.
-* Burst: four atomics allocated back to back on random addresses, to four different
-  partitions, all members of one atomic returned on one link, each tag's responses back to
-  back, four links together. Responses are absorbed at four per cycle: at least 3800 per
-  1000 cycles.
+* Burst: four atomics allocated back to back to four different partitions, all members of
+  one atomic returned on one link, each tag's responses back to back, four links together.
+  Responses are absorbed at four per cycle: at least 3800 per 1000 cycles. With
+  ``TAGS_PER_BANK`` of 128 four random addresses do not always reach four partitions (see
+  "Hazard check and tags"), so the addresses are chosen to reach four.
 * Responses to interleaved tags that each need a read and a write are absorbed at one per
   two cycles in each partition.
 
