@@ -89,17 +89,20 @@ Findings:
 * ``MSG-1``. Both resets together while the generation bit is 0 leave the bit at 0. A
   response from before the reset then matches the generation of a new atomic on the same
   tag. Without the quiet window the model combines it into the new atomic (1 reset, 18
-  steps). The quiet window alone prevents it. Bench test ``reset_both_old_response``:
-  assert both resets in mid-traffic with the generation bit at 0, return the old
-  responses within ``MEMBER_TIMEOUT`` after release, and check that each is dropped and
-  counted as stale and that the first atomics on the reused tags complete with their own
-  values.
+  steps). The quiet window alone prevents it. The bench test it needs asserts both
+  resets in mid-traffic with the generation bit at 0, returns the old responses within
+  ``MEMBER_TIMEOUT`` after release, and checks that each is dropped and counted as stale
+  and that the first atomics on the reused tags complete with their own values. No bench
+  run does this yet. The resets run asserts both resets together in mid-traffic three
+  times, but its order of resets leaves the generation bit at 1 before each of them, so
+  the old responses are dropped by their generation.
 * ``MSG-2``. Two core resets inside one quiet window bring the generation bit back to its
   old value. Without the quiet window, which restarts at the second reset, an old
-  response combines into a new atomic (2 resets, 19 steps). Bench test
-  ``reset_core_twice_old_response``: two core resets 500 cycles apart, old responses
-  returned up to ``MEMBER_TIMEOUT`` after the second release, then the same checks as
-  above.
+  response combines into a new atomic (2 resets, 19 steps). The core_reset run covers it:
+  two core resets 150 cycles apart while a member holds six responses, which return 300
+  to 400 cycles after the second release and must be dropped and counted as stale.
+  Earlier in that run new atomics go to the lines of the discarded ones, each with a
+  response of the other generation sent to its tag, and complete with their own values.
 * With the quiet window in place, the model passes with the generation check removed,
   because every old response meets a tag that is not open. The generation bit still
   covers one core reset if a member breaks ``MEMBER_TIMEOUT``. We keep both.
@@ -166,20 +169,21 @@ Findings:
   gap 4 and 5 lose their value: the earlier response writes the macros directly at C6
   while the later one has already skipped its read at C1, and at C3 the value is no longer
   in the pipeline. The model finds it with one tag of 3 members at gaps 4 and 1 (14
-  cycles). The capture at C1 and C2 closes it. Bench test ``same_tag_gap_sweep``: for each
-  gap from 1 to 7 cycles, two and three responses to one tag with an empty write buffer
-  and with a write buffer held busy by reads of other tags, checked against the reference
-  model.
+  cycles). The capture at C1 and C2 closes it. The forwarding run covers it: one tag at
+  every gap from 1 to 7 cycles (16 members on one link, and 9 members on two links in
+  turn), checked against the reference model. The write buffer held busy by reads of
+  other tags is covered only at random gaps of 0 to 3 cycles, not at every gap.
 * ``PIPE-2``. A ready decision made from the current cycle, counting the top's register
   and C0 to C5, lets the completion buffer overflow. The completion moved in at C6 in the
   cycle of the decision is not counted. With buffers of two and ``cpl_ready`` low, three
   tags of one member each are enough: two responses back to back, and a third launched
   while the first is in C6. The third completion finds a full buffer (18 cycles).
   The registered ``rsp_ready`` with one spare entry, as the plan states, passes at every
-  depth we ran (three entries in the threshold run). Bench test
-  ``completion_held_distinct_tags``: responses to distinct single-member tags at the full
-  rate with ``cpl_ready`` held low for 2,000 cycles, checking that ``rsp_ready`` falls in
-  time, that every completion leaves once ``cpl_ready`` rises and that all tags return.
+  depth we ran (three entries in the threshold run). The backpressure run covers it
+  with 96 distinct tags of three members, the completion link held off for 2,000 cycles
+  with two credits, and the same lines sent again afterwards, so that every completion
+  must leave and every tag return. It uses three-member tags and sends on each link in
+  60% of cycles, not single-member tags at the full rate.
 
 Hazard model
 ------------
@@ -249,18 +253,19 @@ every check but the deadlock check.
 * ``HAZ-1``. Without the bypass, two atomics to one line with headers back to back are
   both allocated. The second reads the set at the edge that registers the first's
   decision, so in its lookup cycle the first's line is neither in the macro nor in the
-  valid bits (bypass check, 5 cycles). Bench test ``hazard_back_to_back_same_line``: two
-  and three atomics to one line with back-to-back headers, and two atomics to different
-  lines of a set with one free way, checking that the later atomic is held until the
-  earlier one completes.
+  valid bits (bypass check, 5 cycles). The bench test it needs sends two and three
+  atomics to one line with back-to-back headers, and two atomics to different lines of a
+  set, checking that the later atomic is held until the earlier one completes. Only the
+  second part runs, in the hazard run, which fills a set with back-to-back headers to
+  different lines. Two headers to one line back to back are not sent.
 * ``HAZ-2``. If the valid bits of a set are written as one word, with the free winning
   over an insert of the same cycle, the insert's bit is lost. Lines 0 and 1 fill set 0,
   the completion of line 0 arrives in the cycle in which line 1's tag is written, and the
-  next atomic to line 1 takes line 1's way again (ownership, 10 cycles). Bench test
-  ``hazard_free_meets_insert``: complete the atomic in one way of a set in each cycle
-  from two before to two after the way macro write of an insert into the other way, then
-  send an atomic to the inserted line and check that it is held until the inserted atomic
-  completes.
+  next atomic to line 1 takes line 1's way again (ownership, 10 cycles). The bench test
+  it needs completes the atomic in one way of a set in each cycle from two before to two
+  after the way macro write of an insert into the other way, then sends an atomic to the
+  inserted line and checks that it is held until the inserted atomic completes. No bench
+  run does this yet.
 * ``HAZ-3``. If a lookup ignores a free of its own cycle, the atomic is held with its
   line gone and a way free, and it waits for the next free of its set. Lines 0 and 1 fill
   set 0 and the completion of line 0 arrives while the next atomic to line 0 is in the
@@ -270,11 +275,13 @@ every check but the deadlock check.
   it is in the compare stage, because no free comes in the cycle of the way write. The
   reuse check finds this one cycle after the free. With the reuse check removed, the
   deadlock check finds it too (10 cycles).
-* Bench test ``hazard_free_timing_sweep`` covers ``HAZ-3`` and ``HAZ-4``: an atomic held
-  by its line, and one held by a full set, with the blocking completion moved across
-  every cycle from the header's capture to six cycles after it. The decision must be registered
-  at H+4 or 2 edges after the edge that puts the completion on ``cpl_flit``, whichever is
-  later.
+* The bench test that ``HAZ-3`` and ``HAZ-4`` need holds an atomic by its line, and one
+  by a full set, with the blocking completion moved across every cycle from the header's
+  capture to six cycles after it. The decision must be registered at H+4 or 2 edges after
+  the edge that puts the completion on ``cpl_flit``, whichever is later. No bench run
+  sweeps this. The hazard run frees held atomics long after their decision, which covers
+  ``HAZ-4`` (a held atomic that ignored frees would never be allocated) but not the
+  timing of ``HAZ-3``.
 * ``HAZ-5``. If a header is taken while the compare stage holds an atomic, two faults
   follow. Line 0 is allocated, the next atomic to line 0 is held, and a third atomic to
   line 0 is taken behind it. If the completion of line 0 arrives in the cycle in which
@@ -282,10 +289,12 @@ every check but the deadlock check.
   the decision register holds it, and the third is allocated too (ownership, 8 cycles).
   If the completion arrives one cycle later, the third moves into the compare stage over
   the held atomic, which is lost, and is allocated in its place (order, 8 cycles, found
-  with the ownership checks removed). Bench test ``hazard_header_behind_held``: an atomic
-  held on its line with headers to the same line and to another line offered right behind
-  it, and the blocking completion in each cycle from 0 to 4 after the second header,
-  checking that every atomic is allocated once, one entry per line, in arrival order.
+  with the ownership checks removed). The bench test it needs holds an atomic on its
+  line with headers to the same line and to another line offered right behind it, and
+  moves the blocking completion across each cycle from 0 to 4 after the second header,
+  checking that every atomic is allocated once, one entry per line, in arrival order. The
+  hazard run holds an atomic with a header to another line behind it, but frees it only
+  long after, so the timing of ``HAZ-5`` is not run.
 
 Left out
 --------
@@ -304,6 +313,8 @@ Left out
   encoding and its decode on a free, the payload, and core reset. The hazard latency is
   left to the bench.
 * Back-pressure from the expander in the hazard model. The RTL also holds an atomic in the
-  compare stage while the expander queue is full. The plan states no such stall.
+  compare stage while the expander's queue is full (``alloc_ready`` low), which the plan
+  and the interface specification now state as the third hold. The model has no expander
+  queue.
 * The ingress credit buffer. The model offers a header in any cycle, and the header rule
   alone limits lookups to one every two cycles.
