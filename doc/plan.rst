@@ -524,14 +524,14 @@ them: (8,237 + 3,160) / 0.56 = 20,351 um2 for the partition, a square of 142.7 u
 up to whole sites and rows, and (9,604 + 4,309 + 82,747) / 0.56 = 172,607 um2 for the top,
 328.5 um wide at 1.6:1. The dies add a margin of 0.54 um and 2.16 um. The top's own
 flip-flops include the 12 stages of the four reset synchronizers, which are not scan
-flip-flops. The placed
-figures (52,887 partition cells and 58,580 top cells after repair) are in the placement
-records.
+flip-flops. The placed figures (52,887 partition cells and 58,580 top cells after repair)
+are in the placement records.
 
-Both levels are about twice the plan's cell estimate, so the requirement's total of about
-114,000 cells is not reached. The plan's estimate counted the context and the pipeline but
-left out most of the two partition buffers, whose depths follow from the ready rule
-("Partition buffers" above). The storage count below, made at 256 tags, gave 16,850
+The partition has 2.0 times the plan's cell estimate and the top's own logic 2.6 times, so
+the requirement's total of about 114,000 cells is not reached. The plan's estimate counted
+the context and the pipeline but left out most of the two partition buffers, whose depths
+follow from the ready rule ("Partition buffers" above), and the context's read multiplexers
+make up most of the remaining logic. The storage count below, made at 256 tags, gave 16,850
 partition flip-flops, and the synthesis at 256 (P01) gave 16,922. At 128 the context drops
 by 3,712, which leaves about 13,100 against the 13,208 of P02.
 
