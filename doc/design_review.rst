@@ -123,7 +123,7 @@ says which part is not exercised.
        partitions 2x2 with plain channels of 10 um or less and ports on their north edges.
      - runs P01 and P02 (13,208 flip-flops a partition at 128 tags), P05 and P06 (dies of
        143.7 x 143.9 um and 332.8 x 530.0 um at 56%, channels 8.6 to 8.7 um). Cells stay
-       about twice the plan's estimate at both levels.
+       at 2.0 times the plan's estimate in the partition and 2.6 times at the top.
    * - S1
      - The reset synchronizer's output fell as soon as the pin did, anywhere in the cycle,
        and drove every synchronous reset and the macro enable gating untimed. Flip-flops
@@ -191,8 +191,8 @@ Disposition
 -----------
 
 R1 to R11 are fixed as the table states. R11's outlines are derived again from the first
-synthesis, but both levels stay about twice the plan's cell estimate, so the requirement's
-total of about 114,000 cells is not reached.
+synthesis, but the cells stay at 2.0 times the plan's estimate in the partition and 2.6
+times at the top, so the requirement's total of about 114,000 cells is not reached.
 
 Of the second review, S1 to S5 are fixed in the RTL and the specification. S6 is open. The
 burst run at commit f0822f5 absorbs 3200 responses per 1000 cycles in the spread traffic,
