@@ -665,8 +665,8 @@ top, whole die       M8 and M9 mesh, tied down     4 x 9.5 mW for the partitions
 ===================  ===========================  ==========================================
 
 The macros draw 52 mW in all. The logic's power comes from the sustained workload's
-activity on the final netlist and is to be measured by the first routed run, as are both
-drops. The M5 straps cross the macros, which take their supply from their M4 pins below.
+activity on the final netlist. Neither it nor either drop is measured yet, because no
+level has been routed in a recorded run. The M5 straps cross the macros, which take their supply from their M4 pins below.
 
 The bump plan is given as sources on M9. One VDD and one VSS source stand in every 40 um
 by 40 um tile of the die, VDD at the tile's centre and VSS at its corner, each on the
