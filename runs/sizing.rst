@@ -36,6 +36,6 @@ consequences are those the plan states for 128: 512 atomics in flight, only haza
 allocated, and a set full with two atomics. Hazard ways 2 and 3 keep their macros and are read
 on every lookup, but never hold an entry at this setting.
 
-Open: both levels remain about twice the plan's cell estimate (48,638 cells in the partition
-and 47,667 of the top's own logic at commit 86e36e8), so the requirement's total of about
+Open: both levels remain well above the plan's cell estimate (48,638 cells in the partition, 2.0 times,
+and 47,667 of the top's own logic, 2.6 times, at commit 86e36e8), so the requirement's total of about
 114,000 cells is not reached. The outline is derived from the measured counts.

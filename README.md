@@ -51,7 +51,7 @@ Open, each listed in `signoff/pending` or in the run records:
 - Clock trees, routing, GDS, the partition's timing views from routed data, and the whole
   sign-off run at each level.
 - Mutant detection is below the bar at the partition (21 of 30 in the first draw).
-- Cell counts are about twice the plan's estimate at both levels ([runs/sizing.rst](runs/sizing.rst)).
+- Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the second review stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
 - Coverage is not yet held in CI (it starts at RTL freeze).
