@@ -102,6 +102,13 @@ package amu_model_pkg;
     return value;
   endfunction
 
+  // Values of one atomic share a random number of high bits in each lane, so
+  // that its compares are decided at every bit position of the lane
+  function automatic logic [31:0] low_mask(int bits);
+    if (bits >= 32) return 32'hffff_ffff;
+    return (32'd1 << bits) - 32'd1;
+  endfunction
+
   // GROUP ENTRY
   typedef struct {
     int entry;
@@ -143,6 +150,9 @@ package amu_model_pkg;
     response_t responses[$];
     bit poison_expected;
     bit result_free;
+    bit spread_set;
+    logic [255:0] spread_base;
+    int spread_bits [LANES];
     bit allocated;
     bit completed;
 
@@ -152,6 +162,27 @@ package amu_model_pkg;
       decision_edge = -1;
       first_request_edge = -1;
       completion_edge = -1;
+    endfunction
+
+    // A fetched value near the atomic's base in most lanes, an edge value or a
+    // full random word in the others
+    function automatic logic [255:0] member_value();
+      logic [255:0] value;
+      logic [31:0] base;
+      if (!spread_set) begin
+        spread_set = 1;
+        spread_base = random_value();
+        for (int lane = 0; lane < LANES; lane++) spread_bits[lane] = $urandom_range(1, 32);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        base = spread_base[32*lane +: 32];
+        case ($urandom_range(0, 7))
+          0: value[32*lane +: 32] = interesting_lane();
+          1: value[32*lane +: 32] = $urandom;
+          default: value[32*lane +: 32] = base ^ (32'($urandom) & low_mask(spread_bits[lane]));
+        endcase
+      end
+      return value;
     endfunction
 
     function automatic bit expected_result(logic [255:0] result);

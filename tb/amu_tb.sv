@@ -317,7 +317,7 @@ module amu_tb;
     pending = new();
     pending.serial = pending_serial++;
     pending.atomic = atomic;
-    pending.value = random_value();
+    pending.value = atomic.member_value();
     pending.flit = {$urandom, 256'b0};
     pending.flit[287:267] = $urandom;
     pending.flit[255:0] = pending.value;
@@ -397,6 +397,8 @@ module amu_tb;
   // DRIVE INGRESS
   logic [255:0] header_sent;
   bit operand_next = 0;
+  bit keep_accepted = 0;
+  amu_model_pkg::atomic_c accepted[$];
 
   function automatic void drive_ingress();
     req_valid <= 1'b0;
@@ -423,7 +425,8 @@ module amu_tb;
     if (!operand_next) begin
       header_sent = ingress_queue.pop_front();
       operand_next = 1;
-      void'(model.accept(header_sent, ingress_queue[0], now + 1));
+      if (keep_accepted) accepted.push_back(model.accept(header_sent, ingress_queue[0], now + 1));
+      else void'(model.accept(header_sent, ingress_queue[0], now + 1));
     end else begin
       void'(ingress_queue.pop_front());
       operand_next = 0;

@@ -54,6 +54,33 @@
     foreach (batch[i]) wait_completed(batch[i]);
   endtask
 
+  // Held responses by atomic serial, for runs that release them in waves
+  pending_c wave_responses[int][$];
+
+  function automatic void hold_for_waves(amu_model_pkg::atomic_c atomics[$]);
+    foreach (atomics[i]) begin
+      pending_c taken[$];
+      take_held(atomics[i], taken);
+      wave_responses[atomics[i].serial] = taken;
+    end
+  endfunction
+
+  // Releases one arrival of each atomic, four links at one response a cycle each,
+  // and waits until every link is empty and the writes have landed
+  task automatic release_wave(amu_model_pkg::atomic_c atomics[$], int arrival);
+    longint base;
+    int sent;
+    base = amu_bench_pkg::edge_number + 2;
+    sent = 0;
+    foreach (atomics[i]) begin
+      if (arrival >= wave_responses[atomics[i].serial].size()) continue;
+      release_one(wave_responses[atomics[i].serial][arrival], sent % 4, base + sent / 4);
+      sent++;
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(80);
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     longint start_count;
@@ -203,6 +230,7 @@
 
   // FORWARDING
   task automatic run_forwarding();
+    int tail_counts [14] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 20};
     amu_model_pkg::atomic_c batch[$];
     pending_c taken[$];
     pending_c order[$];
@@ -240,6 +268,54 @@
         for (int i = 0; i < per_partition[partition].size(); i++) begin
           release_one(per_partition[partition][i], round >= 4 ? pick(0, 3) : partition, due);
           due += pick(0, 3);
+        end
+      end
+      wait_batch(batch);
+    end
+
+    // sixteen tags per partition: a full-rate burst that fills the write buffer to its
+    // limit, so values are forwarded from every slot, then a sparse tail in which the
+    // buffer drains down to one entry while its tag still has responses to come
+    for (int round = 0; round < 4; round++) begin
+      pending_c per_partition [4][$];
+      send_batch(64, GROUP_9, batch);
+      if (batch.size() != 64) return;
+      foreach (batch[i]) begin
+        take_held(batch[i], taken);
+        foreach (taken[j]) per_partition[batch[i].tag / 256].push_back(taken[j]);
+      end
+      base = amu_bench_pkg::edge_number + 3;
+      for (int partition = 0; partition < 4; partition++) begin
+        longint due;
+        int burst;
+        per_partition[partition].shuffle();
+        burst = per_partition[partition].size() * pick(40, 90) / 100;
+        due = base;
+        for (int i = 0; i < per_partition[partition].size(); i++) begin
+          release_one(per_partition[partition][i], round % 2 == 0 ? partition : pick(0, 3), due);
+          due += i < burst ? pick(0, 1) : pick(4, 12);
+        end
+      end
+      wait_batch(batch);
+    end
+
+    // n tags per partition read back to back, so the write buffer fills up to its
+    // limit and drains; each tag then takes two more responses 10 cycles apart
+    foreach (tail_counts[k]) begin
+      int count;
+      count = tail_counts[k];
+      send_batch(4 * count, GROUP_4, batch);
+      if (batch.size() != 4 * count) return;
+      hold_for_waves(batch);
+      release_wave(batch, 0);
+      base = amu_bench_pkg::edge_number + 3;
+      foreach (batch[i]) release_one(wave_responses[batch[i].serial][1], batch[i].tag / 256, base + i / 4);
+      wait_core(60);
+      base = amu_bench_pkg::edge_number + 3;
+      for (int arrival = 2; arrival < 4; arrival++) begin
+        foreach (batch[i]) begin
+          release_one(wave_responses[batch[i].serial][arrival], batch[i].tag / 256, base);
+          if (i % 4 == 3) base += 10;
         end
       end
       wait_batch(batch);
@@ -492,6 +568,159 @@
     check_formats();
   endtask
 
+  // ECC HELPERS
+  function automatic string data_table_macro(int partition, int position);
+    if (position < 256) return $sformatf("u_collect%0d.u_data%0d", partition, position / 64);
+    return $sformatf("u_collect%0d.u_check", partition);
+  endfunction
+
+  // Position 0 to 255 is a value bit, 256 to 287 a check bit (byte d for word d)
+  function automatic logic [63:0] position_mask(int position);
+    if (position < 256) return 64'd1 << (position % 64);
+    return 64'd1 << (position - 256);
+  endfunction
+
+  function automatic int position_word(int position);
+    if (position < 256) return position / 64;
+    return (position - 256) / 8;
+  endfunction
+
+  function automatic void inject_at(int partition, int row, int position);
+    if (!amu_bench_pkg::inject(data_table_macro(partition, position), row, position_mask(position))) begin
+      fail("data table macro model missing");
+    end
+  endfunction
+
+  // Two different positions of one word: two value bits, a value and a check bit, or two check bits
+  function automatic void inject_double(int partition, int row);
+    int word;
+    int first;
+    int second;
+    word = pick(0, 3);
+    first = pick(0, 71);
+    second = (first + pick(1, 71)) % 72;
+    inject_at(partition, row, first < 64 ? 64 * word + first : 256 + 8 * word + first - 64);
+    inject_at(partition, row, second < 64 ? 64 * word + second : 256 + 8 * word + second - 64);
+  endfunction
+
+  // A response of the current generation to a tag that its atomic has closed
+  function automatic void forge_stray(amu_model_pkg::atomic_c atomic, longint due);
+    pending_c pending;
+    pending = new();
+    pending.serial = pending_serial++;
+    pending.atomic = atomic;
+    pending.stale = 1;
+    pending.value = random_value();
+    pending.flit = {32'($urandom), pending.value};
+    pending.flit[RSP_TAG_LSB +: 10] = atomic.tag;
+    pending.flit[RSP_GEN_BIT] = model.generation;
+    release_one(pending, pick(0, 3), due);
+  endfunction
+
+  // SINGLE-BIT SWEEP
+  // Every value and check bit of every word in each partition, one error a read. Four
+  // atomics of 16 members in four partitions take their responses 16 cycles apart, and
+  // the row is hit between the write of one arrival and the read of the next.
+  task automatic ecc_sweep();
+    int order [4][$];
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken [4][$];
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int position = 0; position < 288; position++) order[partition].push_back(position);
+      order[partition].shuffle();
+    end
+    while (order[0].size() + order[1].size() + order[2].size() + order[3].size() != 0) begin
+      send_batch(4, GROUP_16, batch);
+      if (batch.size() != 4) return;
+      foreach (batch[i]) begin
+        take_held(batch[i], taken[i]);
+        release_one(taken[i][0], i, amu_bench_pkg::edge_number + 1);
+      end
+      for (int arrival = 1; arrival < MEMBERS; arrival++) begin
+        wait_core(16);
+        foreach (batch[i]) begin
+          int partition;
+          partition = batch[i].tag / 256;
+          if (order[partition].size() != 0) begin
+            inject_at(partition, batch[i].tag % 256, order[partition].pop_front());
+            model.ecc_corrected++;
+          end
+          release_one(taken[i][arrival], i, amu_bench_pkg::edge_number + 1);
+        end
+      end
+      wait_batch(batch);
+    end
+  endtask
+
+  // POISON ON EVERY TAG
+  // Four rounds over the two halves of the sets, every way of every set: a first arrival,
+  // an error in the row, a second arrival that reads it, then the tags of the next round
+  // are opened before the last arrival reads the poison from the context. Each tag is
+  // poisoned in exactly one of its two rounds, so a lost and a misplaced poison both show.
+  task automatic poison_round(int half, output amu_model_pkg::atomic_c atomics[$]);
+    logic [47:0] addresses[$];
+    for (int way = 0; way < WAYS_USED; way++) begin
+      for (int set = 128 * half; set < 128 * half + 128; set++) addresses.push_back(address_in_set(set));
+    end
+    send_batch(addresses.size(), GROUP_3, atomics, addresses);
+    hold_for_waves(atomics);
+  endtask
+
+  task automatic poison_hit(amu_model_pkg::atomic_c atomics[$], bit poisoned [1024], bit flip);
+    foreach (atomics[i]) begin
+      int partition;
+      int row;
+      partition = atomics[i].tag / 256;
+      row = atomics[i].tag % 256;
+      if (poisoned[atomics[i].tag] ^ flip) begin
+        inject_double(partition, row);
+        model.ecc_uncorrected++;
+        atomics[i].poison_expected = 1;
+      end else if (pick(0, 1) == 0) begin
+        inject_at(partition, row, pick(0, 287));
+        model.ecc_corrected++;
+      end
+    end
+    wait_core(2);
+  endtask
+
+  task automatic poison_every_tag();
+    bit poisoned [1024];
+    amu_model_pkg::atomic_c rounds [4][$];
+    amu_model_pkg::atomic_c openers[$];
+    logic [47:0] addresses[$];
+    foreach (poisoned[tag]) poisoned[tag] = pick(0, 1);
+    for (int round = 0; round < 4; round++) begin
+      poison_round(round % 2, rounds[round]);
+      if (round > 0) begin
+        release_wave(rounds[round - 1], 2);
+        wait_batch(rounds[round - 1]);
+      end
+      release_wave(rounds[round], 0);
+      poison_hit(rounds[round], poisoned, round / 2);
+      release_wave(rounds[round], 1);
+    end
+
+    // the last round's poison held across opens of other tags in every partition
+    for (int i = 0; i < 16; i++) addresses.push_back(address_in_set(8 * i));
+    send_batch(16, GROUP_1, openers, addresses);
+    release_wave(rounds[3], 2);
+    wait_batch(rounds[3]);
+
+    // responses to closed tags after those opens are dropped as stale
+    foreach (rounds[2][i]) begin
+      if (rounds[2][i].set % 8 != 0 && pick(0, 15) == 0) forge_stray(rounds[2][i], amu_bench_pkg::edge_number + 2 + i % 8);
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(20);
+    foreach (openers[i]) begin
+      pending_c taken[$];
+      take_held(openers[i], taken);
+      release_one(taken[0], i % 4, amu_bench_pkg::edge_number + 2);
+    end
+    wait_batch(openers);
+  endtask
+
   // ECC
   task automatic run_ecc();
     amu_model_pkg::atomic_c batch[$];
@@ -556,6 +785,8 @@
         end
       end
     end
+    ecc_sweep();
+    poison_every_tag();
     hold_responses = 0;
   endtask
 
@@ -634,6 +865,33 @@
       drain();
       hold_responses = 1;
     end
+
+    // every set: an atomic, then two more to its line, each held until the one before
+    // completes. The held atomic is decided at the later of four edges after its header
+    // and two after the edge that puts the blocking completion on cpl_flit.
+    hold_responses = 0;
+    delay_min = 2;
+    delay_max = 6;
+    accepted.delete();
+    keep_accepted = 1;
+    for (int set = 0; set < 256; set++) begin
+      address = address_in_set(set);
+      for (int i = 0; i < 3; i++) send_atomic(pick(0, 2), pick(0, 4), GROUP_1, address | 48'(32 * pick(0, 1)), context_id);
+    end
+    drain();
+    keep_accepted = 0;
+    for (int i = 0; i < accepted.size(); i++) begin
+      longint bound;
+      if (i % 3 == 0) continue;
+      bound = accepted[i].header_edge + 4;
+      if (accepted[i - 1].completion_edge + 2 > bound) bound = accepted[i - 1].completion_edge + 2;
+      if (accepted[i].decision_edge > bound) begin
+        fail($sformatf("context %h decided at edge %0d, header at %0d, blocking completion at %0d",
+                       accepted[i].context_id, accepted[i].decision_edge, accepted[i].header_edge,
+                       accepted[i - 1].completion_edge));
+      end
+    end
+    hold_responses = 1;
 
     // bursts on random addresses reach four partitions
     responses = 0;
