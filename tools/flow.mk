@@ -85,7 +85,7 @@ RESULTS = $(FLOW_DIR)/results/asap7/$(LEVEL)/base
 SAVE_DEF = $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/write_def.tcl
 
 # Each step reruns only when its own files or an earlier step changed
-FLOOR_FILES = flow/$(LEVEL)/config.mk flow/common.mk flow/outline.tcl flow/scan_swap.tcl
+FLOOR_FILES = flow/$(LEVEL)/config.mk flow/common.mk flow/outline.tcl flow/scan_swap.tcl $(wildcard flow/floorplan_$(LEVEL).tcl)
 MACRO_FILES = flow/macros_$(LEVEL).tcl
 TAP_FILES = flow/common.mk
 PDN_FILES = flow/pdn_$(LEVEL).tcl
@@ -120,6 +120,7 @@ place: floorplan
 	for mode in func:$(abspath $(FUNC_SDC)),$(abspath $(MISSION_SDC)) shift:$(abspath $(SHIFT_SDC)); do \
 	  sdc=$${mode#*:}; \
 	  RESULTS_DIR=$(RESULTS) STEP=3_6_place_repair_timing KIT=$(KIT) REPORT_LIBS="$(REPORT_LIBS)" \
+	    $(if $(PARTITION_LIBS),PARTITION_SLOW_VIEW=$(PARTITION_VIEW)) \
 	    REPORT_SDC="$${sdc/,/ }" $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
 	    > $(REPORTS)/place_timing_$${mode%%:*}.txt 2>&1; \
 	done
@@ -133,7 +134,8 @@ place: floorplan
 
 # CLOCK TREE
 # The stock tree step starts from the copy of detailed placement, so the repaired placement takes its place.
-CTS_FILES = flow/$(LEVEL)/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(FUNC_SDC) $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl)
+CTS_FILES = flow/$(LEVEL)/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(FUNC_SDC) \
+  $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl) $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
 
 .PHONY: cts
 cts: place
