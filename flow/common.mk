@@ -26,6 +26,7 @@ export MACRO_ROWS_HALO_Y = 1
 # Every flip-flop but the reset synchronizers, which hold an asynchronous clear
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # REPORTS
 export SKIP_REPORT_METRICS = 0

@@ -87,6 +87,12 @@ foreach entry $::memory_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# SCAN ENABLE SETUP
+# The flow leaves scan_en and test_mode free in the functional constraints, so that shift paths get hold
+# repair. Sign-off holds both at 0 in the functional mode and times them in shift at 100 MHz, so their
+# setup at the core period is no requirement; left in, it rebuffered their fanout trees into long chains.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # TIMING REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 repair_timing_helper

@@ -6,6 +6,11 @@ read_db $::env(RESULTS_DIR)/$::env(STEP).odb
 foreach sdc $::env(REPORT_SDC) {
   read_sdc $sdc
 }
+
+# Partition clock pins ideal at zero, as in the flow
+if {[info exists ::env(PARTITION_SLOW_VIEW)]} {
+  set_clock_latency 0 [get_pins {u_collect*/clk_core}]
+}
 source $::env(KIT)/setRC.tcl
 estimate_parasitics -placement
 

@@ -86,6 +86,20 @@ proc remove_dead_net {net} {
   }
 }
 
+# A buffer drives each scan output, as every other output port has one. It starts at the port and is
+# legalized with the rest.
+proc attach_output {bterm net index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  attach_end $bterm $buffered
+}
+
 proc serpentine {flops band_height direction} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}
@@ -184,7 +198,7 @@ foreach order $chains {
       $out_iterm connect $net
     }
   }
-  attach_end $scan_out $net
+  attach_output $scan_out $net $index
   puts "Scan chain $index: [llength $order] flops, last [[lindex $order end] getName]"
   incr index
 }

@@ -25,7 +25,7 @@ PICTURE_LEFS = $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_
   $(if $(filter amu,$(LEVEL)),$(abspath $(BUILD))/amu_collect/views/amu_collect.lef)
 PICTURE_STAGE ?= place
 PICTURE_PNG = $(abspath $(BUILD))/$(LEVEL)/$(LEVEL)_$(PICTURE_STAGE).png
-PICTURE_RESOLUTION = $(if $(filter amu,$(LEVEL)),0.25,0.25)
+PICTURE_RESOLUTION = $(if $(filter route,$(PICTURE_STAGE)),$(if $(filter amu,$(LEVEL)),0.7,0.3),0.25)
 
 .PHONY: picture
 picture:

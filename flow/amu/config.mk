@@ -22,6 +22,7 @@ export PARTITION_CHANNEL = 8.64
 export PARTITION_SIDE_GAP = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW)/floorplan_amu.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macros_amu.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
@@ -37,3 +38,5 @@ include $(PROJECT_FLOW)/amu/place.mk
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/mesh_rc.tcl
+include $(PROJECT_FLOW)/amu/cts.mk
+include $(PROJECT_FLOW)/amu/route.mk

@@ -1,0 +1,17 @@
+# CLOCK TREE
+# An own trunk up the channel between the partition columns with taps at the partition clock pins, then
+# the tree builder on each gated branch first and then on the band's root and the ring clock. Skew bounded,
+# LVT buffers, and the slew aim of 42 ps at the slow corner's estimate that the partition needed to meet
+# sign-off's 60 ps at the typical corner once routed.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/clock_amu.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -max_slew 42
+export TREE_CLOCK_PORTS = clk_core clk_ring
+
+# TAPS AND REPAIR AFTER THE TREE
+# Taps matched to the latency in the partition's slow view, then repair as in the partition: both
+# corners, with hold padded 10 ps past zero at the fast corner
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/clock_balance_amu.tcl
+export PARTITION_SLOW_VIEW = $(PARTITION_VIEWS)/amu_collect_slow.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,98 @@
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# IDEAL PARTITION PINS OFF
+unset_clock_latency [get_pins {u_collect*/clk_core}]
+source $::env(PROJECT_FLOW)/partition_latency.tcl
+set partition_latency $::partition_latency
+
+# TAPS MATCHED TO THE BAND
+# Each tap gets buffers at its own place until its partitions' registers see the band registers' mean
+# arrival at the slow corner; if the partitions come late, the band's root is delayed instead.
+proc band_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock] || [get_full_name [get_property $pin clocks]] ne "clk_core"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc pins_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc delay_pins {pins name} {
+  set block [ord::get_db_block]
+  set driver [[[$block findITerm [lindex $pins 0]] getNet] getName]
+  set source_pin [get_pins -of_objects [get_nets $driver] -filter "direction == output"]
+  set source [$block findInst [get_full_name [get_cells -of_objects $source_pin]]]
+  lassign [$source getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] -buffer_name $name -net_name $name]
+  set_dont_touch $cell
+}
+
+set taps [dict create \
+  clock_tap_lower {u_collect2/clk_core u_collect3/clk_core} \
+  clock_tap_upper {u_collect0/clk_core u_collect1/clk_core}]
+estimate_parasitics -placement
+set band [band_mean_arrival]
+puts [format "Band registers' mean arrival %.1f ps, partition latency %.1f ps" $band $partition_latency]
+
+# Partition registers later than the band's can't be mended at their tap, so the band's root is
+# delayed until neither pair is late; the taps are padded after that.
+proc latest_pair {taps partition_latency band} {
+  set late -1e9
+  dict for {tap pins} $taps {
+    set late [expr {max($late, [pins_arrival $pins] + $partition_latency - $band)}]
+  }
+  return $late
+}
+
+set late [latest_pair $taps $partition_latency $band]
+set step 0
+while {$late > 12.0 && $step < 12} {
+  set root_loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $::band_root_pin]] -filter "direction == input"] {
+    if {![string match clock_tap_upper* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend root_loads [get_full_name $pin]
+    }
+  }
+  delay_pins $root_loads clock_band_delay_$step
+  estimate_parasitics -placement
+  set band [band_mean_arrival]
+  set late [latest_pair $taps $partition_latency $band]
+  incr step
+}
+
+dict for {tap pins} $taps {
+  set step 0
+  while {$step < 16} {
+    set early [expr {$band - [pins_arrival $pins] - $partition_latency}]
+    if {$early < 12.0} {
+      break
+    }
+    delay_pins $pins ${tap}_delay_$step
+    estimate_parasitics -placement
+    incr step
+  }
+  puts [format "Tap %s: %d buffers added, partition registers at %.1f ps against %.1f" $tap $step \
+    [expr {[pins_arrival $pins] + $partition_latency}] $band]
+}
+
+# MEMORIES, CONSTRAINTS AND REPAIR AS IN THE PARTITION
+source $::env(PROJECT_FLOW)/cts_repair.tcl
