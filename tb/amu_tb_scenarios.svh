@@ -604,7 +604,7 @@
   endfunction
 
   // A response of the current generation to a tag that its atomic has closed
-  function automatic void forge_stray(amu_model_pkg::atomic_c atomic, longint due);
+  function automatic void forge_stray(amu_model_pkg::atomic_c atomic, int link, longint due);
     pending_c pending;
     pending = new();
     pending.serial = pending_serial++;
@@ -614,7 +614,7 @@
     pending.flit = {32'($urandom), pending.value};
     pending.flit[RSP_TAG_LSB +: 10] = atomic.tag;
     pending.flit[RSP_GEN_BIT] = model.generation;
-    release_one(pending, pick(0, 3), due);
+    release_one(pending, link, due);
   endfunction
 
   // SINGLE-BIT SWEEP
@@ -709,7 +709,7 @@
 
     // responses to closed tags after those opens are dropped as stale
     foreach (rounds[2][i]) begin
-      if (rounds[2][i].set % 8 != 0 && pick(0, 15) == 0) forge_stray(rounds[2][i], amu_bench_pkg::edge_number + 2 + i % 8);
+      if (rounds[2][i].set % 8 != 0 && pick(0, 15) == 0) forge_stray(rounds[2][i], pick(0, 3), amu_bench_pkg::edge_number + 2 + i % 8);
     end
     while (link_backlog() != 0) @(posedge clk_core);
     wait_core(20);
@@ -719,6 +719,15 @@
       release_one(taken[0], i % 4, amu_bench_pkg::edge_number + 2);
     end
     wait_batch(openers);
+
+    // and so is a response to every tag once all are closed again
+    for (int round = 2; round < 4; round++) begin
+      longint base;
+      base = amu_bench_pkg::edge_number + 2;
+      foreach (rounds[round][i]) forge_stray(rounds[round][i], i % 4, base + i / 4);
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(40);
   endtask
 
   // ECC
@@ -977,6 +986,14 @@
     cpl_hold_until = 0;
   endtask
 
+  // A command in the quiet window after a core reset is answered in place with status 1
+  task automatic check_quiet_answer();
+    int status;
+    logic [63:0] data;
+    ring_do(RING_REGISTER_READ, REG_STATUS, 0, status, data);
+    if (status != RING_IN_RESET) fail($sformatf("status read in the quiet window answered with status %0d", status));
+  endtask
+
   task automatic run_resets();
     ring_command_c command;
     logic [15:0] context_id;
@@ -995,8 +1012,12 @@
         begin
           ring_send(command);
           #(pick(0, 300));
-          if (kind == 1) ring_reset(80.0);
-          else core_reset(80.0, kind == 2, 8);
+          if (kind == 1) begin
+            ring_reset(80.0);
+          end else begin
+            core_reset(80.0, kind == 2, 8);
+            check_quiet_answer();
+          end
         end
       join
       ring_wait(command);
