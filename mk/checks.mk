@@ -1,6 +1,6 @@
 # SCAN SHIFT
-# The latest stitched layout of the level is simulated, with the partition's own netlist in each of its
-# instances at the top.
+# The latest stitched layout of the level is simulated in its shift cone, with the partition's own netlist in
+# each of its instances at the top.
 SCAN_SHIFT = python3 scripts/scan_shift/scan_shift.py $(LEVEL) --build $(BUILD) --threads $(THREADS) \
   --liberty "$(SLOW_CELL_LIBS)" --writer "$(ROUTER) -exit -no_splash -threads $(THREADS)"
 SCAN_FAULT_DIR = $(BUILD)/scan_shift/fault_$(LEVEL)

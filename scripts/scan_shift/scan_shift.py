@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import gzip
 import os
 import re
@@ -11,6 +10,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chains import SCAN_FLOP, discover, stitch_counts
+from cone import model_outputs, shift_cone, write_cone
 from netlist import fail, read_verilog, stage_netlist, stitch_log
 
 SHIFT_PERIOD_NS = 10
@@ -255,7 +255,6 @@ def main():
         fail(f"{netlist} holds no module {options.level}")
 
     blocks = {}
-    block_files = []
     for name in blocks_of(top):
         block_stage, block_netlist = stage_netlist(build_root, name, netlists, options.writer)
         print(f"{name}: latest stage {block_stage}, netlist {block_netlist}")
@@ -269,8 +268,8 @@ def main():
         if faults:
             fail("\n".join(faults))
         blocks[name] = {"chains": block_chains, "range": block_module.ranges["scan_in"],
-                        "out_range": block_module.ranges["scan_out"], "module": block_module}
-        block_files.append(block_netlist)
+                        "out_range": block_module.ranges["scan_out"], "module": block_module,
+                        "netlist": block_netlist}
     if options.netlist_only:
         return 0
 
@@ -282,11 +281,8 @@ def main():
         fail("\n".join(faults))
     print(f"chains found in the netlist: {len(chains)} ({elapsed(start)})")
 
-    # Simulated files
+    # CELLS AND MODELS
     models, modelled = write_cell_models(options.liberty.split(), work)
-    simulated = os.path.abspath(options.simulate) if options.simulate else netlist
-    if options.simulate:
-        print(f"simulating {simulated} with the chains of {netlist}")
     used = {cell for cell, _, _ in top.instances}
     for block in blocks.values():
         used |= {cell for cell, _, _ in block["module"].instances}
@@ -299,17 +295,34 @@ def main():
         if not os.path.isfile(path):
             fail(f"no model {path} for macro {macro}")
         macro_files.append(path)
-    testbench, cycles = write_testbench(top, chains, work)
-    files = models + [options.bench_package] + macro_files + block_files + [simulated, testbench]
+    directions = {}
+    for path in models + macro_files:
+        directions.update(model_outputs(path))
 
-    # Each partition stays one module, built once for its four instances, instead of being inlined four times
-    if blocks:
-        settings = os.path.join(work, "blocks.vlt")
-        with open(settings, "w") as output:
-            output.write("`verilator_config\n")
-            for name in blocks:
-                output.write(f'no_inline -module "{name}"\n')
-        files.insert(0, settings)
+    # SHIFT CONES
+    block_inputs = {}
+    cone_files = []
+    for name, block in blocks.items():
+        module = block["module"]
+        directions[name] = {port for port, kind in module.directions.items() if kind == "output"}
+        kept, read = shift_cone(module, directions, {})
+        block_inputs[name] = read
+        target = os.path.join(netlists, f"{name}_shift.v")
+        write_cone(block["netlist"], target, module, kept)
+        print(f"{name}: shift cone keeps {len(kept)} of {len(module.instances)} cells")
+        cone_files.append(target)
+    simulated = os.path.abspath(options.simulate) if options.simulate else netlist
+    if options.simulate:
+        print(f"simulating {simulated} with the chains of {netlist}")
+    module = read_verilog(simulated).get(options.level) if options.simulate else top
+    kept, _ = shift_cone(module, directions, block_inputs)
+    target = os.path.join(netlists, f"{options.level}_shift.v")
+    write_cone(simulated, target, module, kept)
+    print(f"{options.level}: shift cone keeps {len(kept)} of {len(module.instances)} cells")
+    cone_files.append(target)
+
+    testbench, cycles = write_testbench(top, chains, work)
+    files = models + [options.bench_package] + macro_files + cone_files + [testbench]
     print(f"testbench: {testbench}, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
 
     binary = build(files, work, options.threads)
