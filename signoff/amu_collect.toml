@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate, so test mode changes nothing inside it; the port stays so that every level has the same test interface"
