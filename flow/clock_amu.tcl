@@ -91,6 +91,10 @@ if {[llength $gated_nets] > 0} {
   clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 }
 
+# Held as built: left free, the band's tree sped them up with SLVT cells (1,010 of them), where clock
+# buffers must stay RVT or LVT.
+set_dont_touch [get_cells -hierarchical clkbuf_*]
+
 # BAND AND RING TREES
 # The stock step builds the band's tree on its root net and the ring clock's tree, and leaves the trunk,
 # the taps and the gated trees as they stand.

@@ -2,9 +2,11 @@
 # An own trunk up the channel between the partition columns with taps at the partition clock pins, then
 # the tree builder on each gated branch first and then on the band's root and the ring clock. Skew bounded,
 # LVT buffers, and the slew aim of 42 ps at the slow corner's estimate that the partition needed to meet
-# sign-off's 60 ps at the typical corner once routed.
+# sign-off's 60 ps at the typical corner once routed. Leaves drive 32 pins at most: with 64, 254 routed
+# clock pins read over 50 ps at the slow corner, up to 72 ps on the crossbar's registers at the band's foot.
 export PRE_CTS_TCL = $(PROJECT_FLOW)/clock_amu.tcl
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -max_slew 42
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -max_slew 42 \
+  -sink_clustering_size 32
 export TREE_CLOCK_PORTS = clk_core clk_ring
 
 # TAPS AND REPAIR AFTER THE TREE
