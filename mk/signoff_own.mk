@@ -1,0 +1,39 @@
+# FLAT TIMING AND PORT REGISTER ARRIVAL
+# Both time the partition alone, the top alone on the partition's views, and the whole hierarchy flat, in every
+# mode at the slow and fast corners. Sessions whose inputs have not changed are reused.
+FLAT_TIMING = python3 scripts/flat_timing/flat_timing.py --build $(BUILD) --threads $(THREADS) \
+  --extractor "$(ROUTER) -exit -no_splash -threads $(THREADS)"
+FLAT_FAULT_DIR = $(BUILD)/flat_timing/fault
+
+.PHONY: flat-timing port-skew flat-timing-fault port-skew-fault
+flat-timing:
+	@$(FLAT_TIMING) timing
+
+port-skew:
+	@$(FLAT_TIMING) skew
+
+# The top's core clock tightened from 1176 to 1100 ps in a copy of its SDC must give negative flat setup slack
+flat-timing-fault:
+	mkdir -p $(FLAT_FAULT_DIR)
+	python3 tests/faults/clock_period.py constraints/amu_func.sdc $(FLAT_FAULT_DIR)/amu_func_tight.sdc clk_core 1100
+	if $(FLAT_TIMING) timing --work $(FLAT_FAULT_DIR)/period --flat-only --modes func --corners slow \
+	  --top-sdc $(FLAT_FAULT_DIR)/amu_func_tight.sdc | tee $(FLAT_FAULT_DIR)/period.log; then \
+	  echo "flat-timing-fault: the check passed a core clock of 1100 ps"; \
+	  exit 1; \
+	fi
+	grep -q "flat func slow setup WNS -" $(FLAT_FAULT_DIR)/period.log
+	echo "flat-timing-fault: the check failed on negative flat setup slack, as it must"
+
+# Wire resistance and capacitance of one partition instance tripled: its registers arrive late against the
+# top's and the other instances', so the flat port group must fail there
+port-skew-fault:
+	mkdir -p $(FLAT_FAULT_DIR)
+	spef=$$($(FLAT_TIMING) skew --inputs-only | awk '/slow parasitics/ { print $$3; exit }'); \
+	  python3 tests/faults/scale_spef.py $$spef $(FLAT_FAULT_DIR)/u_collect2_slow.spef 3
+	if $(FLAT_TIMING) skew --work $(FLAT_FAULT_DIR)/spef --flat-only --modes func --corners slow \
+	  --instance-spef u_collect2=$(FLAT_FAULT_DIR)/u_collect2_slow.spef | tee $(FLAT_FAULT_DIR)/spef.log; then \
+	  echo "port-skew-fault: the check passed a partition instance with tripled wire parasitics"; \
+	  exit 1; \
+	fi
+	grep -q "flat func slow clk_core: .* in .*u_collect2" $(FLAT_FAULT_DIR)/spef.log
+	echo "port-skew-fault: the check failed on the slowed instance's port registers, as it must"
