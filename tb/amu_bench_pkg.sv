@@ -32,28 +32,48 @@ package amu_bench_pkg;
 
   // Reduces a model's %m to the instance path below the top, without the
   // kit macro: "amu_tb.dut.u_collect2.u_data1.u_macro" -> "u_collect2.u_data1".
-  // Flattened netlists may name the same instance with escapes or slashes.
+  // Flattened netlists rename the same instance in several ways (escapes,
+  // slashes, joined names), so the path is rebuilt from the owner and the
+  // wrapper found anywhere in the name.
+  function automatic int find_text(string full, string text, int from);
+    for (int i = from; i + text.len() <= full.len(); i++) begin
+      if (full.substr(i, i + text.len() - 1) == text) return i;
+    end
+    return -1;
+  endfunction
+
   function automatic string normalize(string full);
+    string owners[3];
+    string roles[4];
     string path;
-    int start;
-    int i;
+    int place;
+    int best;
+    string role;
+    owners = '{"u_collect", "u_hazard", "u_expand"};
+    roles = '{"u_data", "u_check", "u_way", "u_group"};
     path = "";
-    start = 0;
-    for (i = 0; i + 4 <= full.len(); i++) begin
-      if (full.substr(i, i + 3) == "dut.") begin
-        start = i + 4;
+    foreach (owners[o]) begin
+      place = find_text(full, owners[o], 0);
+      if (place >= 0) begin
+        path = owners[o];
+        if (owners[o] == "u_collect") path = {path, string'(full[place + 9])};
         break;
       end
     end
-    for (i = start; i < full.len(); i++) begin
-      if (full[i] == "\\" || full[i] == " ") continue;
-      if (full[i] == "/") path = {path, "."};
-      else path = {path, string'(full[i])};
+    best = -1;
+    role = "";
+    foreach (roles[r]) begin
+      place = find_text(full, roles[r], 0);
+      while (place >= 0) begin
+        if (place > best) begin
+          best = place;
+          role = roles[r];
+          if (roles[r] != "u_check") role = {role, string'(full[place + roles[r].len()])};
+        end
+        place = find_text(full, roles[r], place + 1);
+      end
     end
-    if (path.len() > 8 && path.substr(path.len() - 8, path.len() - 1) == ".u_macro") begin
-      path = path.substr(0, path.len() - 9);
-    end
-    return path;
+    return {path, ".", role};
   endfunction
 
   function automatic int register_macro(string full);
