@@ -77,3 +77,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "rsp0_flit[267]", "rsp0_flit[268]", "rsp0_flit[269]", "rsp0_flit[270]", "rsp0_flit[271]", "rsp0_flit[272]",
+  "rsp0_flit[273]", "rsp0_flit[274]", "rsp0_flit[275]", "rsp0_flit[276]", "rsp0_flit[277]", "rsp0_flit[278]",
+  "rsp0_flit[279]", "rsp0_flit[280]", "rsp0_flit[281]", "rsp0_flit[282]", "rsp0_flit[283]", "rsp0_flit[284]",
+  "rsp0_flit[285]", "rsp0_flit[286]", "rsp0_flit[287]", "rsp1_flit[267]", "rsp1_flit[268]", "rsp1_flit[269]",
+  "rsp1_flit[270]", "rsp1_flit[271]", "rsp1_flit[272]", "rsp1_flit[273]", "rsp1_flit[274]", "rsp1_flit[275]",
+  "rsp1_flit[276]", "rsp1_flit[277]", "rsp1_flit[278]", "rsp1_flit[279]", "rsp1_flit[280]", "rsp1_flit[281]",
+  "rsp1_flit[282]", "rsp1_flit[283]", "rsp1_flit[284]", "rsp1_flit[285]", "rsp1_flit[286]", "rsp1_flit[287]",
+  "rsp2_flit[267]", "rsp2_flit[268]", "rsp2_flit[269]", "rsp2_flit[270]", "rsp2_flit[271]", "rsp2_flit[272]",
+  "rsp2_flit[273]", "rsp2_flit[274]", "rsp2_flit[275]", "rsp2_flit[276]", "rsp2_flit[277]", "rsp2_flit[278]",
+  "rsp2_flit[279]", "rsp2_flit[280]", "rsp2_flit[281]", "rsp2_flit[282]", "rsp2_flit[283]", "rsp2_flit[284]",
+  "rsp2_flit[285]", "rsp2_flit[286]", "rsp2_flit[287]", "rsp3_flit[267]", "rsp3_flit[268]", "rsp3_flit[269]",
+  "rsp3_flit[270]", "rsp3_flit[271]", "rsp3_flit[272]", "rsp3_flit[273]", "rsp3_flit[274]", "rsp3_flit[275]",
+  "rsp3_flit[276]", "rsp3_flit[277]", "rsp3_flit[278]", "rsp3_flit[279]", "rsp3_flit[280]", "rsp3_flit[281]",
+  "rsp3_flit[282]", "rsp3_flit[283]", "rsp3_flit[284]", "rsp3_flit[285]", "rsp3_flit[286]", "rsp3_flit[287]",
+]
+reason = "reserved bits of the member response header, which the interface defines as ignored on input"
