@@ -15,9 +15,13 @@ P03    amu          placement       c481fc6*     -122      --      --        -- 
 P04    amu_xbar     synthesis       9ae3348      (+416)    --      --        --        --     4,343
 P05    amu          placement       86e36e8      +34.4     0       +21.0     none      --     8,279
 P06    amu_collect  placement       86e36e8      +61.1     0       +9.7      none      --     7,274
+P3     amu_collect  routed          788c8f2      +89.1     0       +16.0     none      0      8,801
+S2     amu_collect  sign-off        788c8f2      +99.8     0       +12.4     --        0      --
+T9     amu          routed          10c987f      +51.7     0       +10.7     none      0      13,305
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
-Synthesis slacks in parentheses are the synthesis tool's own estimate with wires by fan-out
+Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
+sign-off command's setup at SS and hold at FF. Synthesis slacks in parentheses are the synthesis tool's own estimate with wires by fan-out
 and no repair, so they only rank paths. The cell area at P05 and P06 is the synthesized
 netlist's, the figure the floorplan is sized from. P01 sets ``TAGS_PER_BANK`` to 256 in a
 scratch copy of that commit. P03 (marked *) ran on that commit with partition files that were
@@ -31,4 +35,6 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 and 2 (S2 in the table).
+* ``top_route.rst``: T1 to T9, the top's clock trunk and routing.
 

@@ -1,0 +1,66 @@
+Partition clock tree, routing and sign-off
+==========================================
+
+Layout runs
+-----------
+
+The partition's tree is built with the clock wires estimated on M5 (the platform's default
+of 51 ohm/um was far above the 19 that M5 gives), skew held to 30 ps, and the memories'
+clock pins on the register tree rather than on a tree of their own. Timing is repaired after
+the tree at both corners with the SDC read again (``set ::clock_tree_built 1``).
+
+=====  ==========================================================  ==============  ===========  ======  ===========
+run    change                                                      CTS setup/hold  GRT setup    DRC     final setup
+=====  ==========================================================  ==============  ===========  ======  ===========
+P1     first tree, hold margin 10 ps, clock slew aim 60 ps          +52.2 / +10.1   +31.5        0       +54.7
+P2     buffers on ``scan_out``, hold margin 16 ps                   +39.1 / +16.0   --           0       +35.0
+P3     clock slew aim 42 ps                                        +86.9 / +16.0   +47.8        0       +89.1
+=====  ==========================================================  ==============  ===========  ======  ===========
+
+Figures are the flow's own at the slow corner, in ps. P3 routes with no violation, at 59.2%
+utilization and 482,845 um of wire; global routing's tightest spot is 96%.
+
+Sign-off run 1 (layout P1)
+--------------------------
+
+The whole run took 37 minutes and failed. Slack passed at every corner (functional setup at SS
++73.0 ps, hold at SS +24.6 ps, setup at FF +296 ps, hold at FF +5.6 ps). The failing items were:
+
+* ``electrical port_buffers``: ``scan_out[0..3]`` had no buffer. The stitch script now puts
+  one on each scan output (P2).
+* ``clocks slew/func/TT``: 61.9 ps at ``u_write_buffer.data[8][106]/CLK``, 17 of 13,208 clock
+  pins over the 60 ps limit. The tree now aims at 42 ps (P3).
+* ``structure unread_input``: ``test_mode``. The partition has no clock gate, so the port is
+  listed under ``[[allow]]`` with that reason.
+* ``gatesim``, ``power``, ``ir``: the bench stopped with "no macro model at
+  u_collect0.u_check". The netlists name the macro instances differently from the RTL, and
+  the bench's macro registry matched paths literally. It now finds the owner and the wrapper
+  anywhere in the name.
+* ``mutants``: the pending row had become stale (the bench now catches 28 of 30 and 18 of
+  20), so it was removed.
+* ``record``: no row yet in ``runs/signoff.csv``.
+
+Sign-off run 2 (layout P3)
+--------------------------
+
+30 minutes. The clock slew and the scan output buffers now pass:
+
+================================  ==========
+item                              figure
+================================  ==========
+setup, func, SS                   +99.8 ps
+hold, func, SS                    +31.4 ps
+setup, func, FF                   +292.4 ps
+hold, func, FF                    +12.4 ps
+setup, shift, SS                  +5,532 ps
+clock pin slew, TT (limit 60)     57.96 ps
+port register skew, SS            18.7 ps (limit 58.8)
+coverage, lines and branches      100%, 100%
+mutants, all and control          28 of 30, 18 of 20
+cells (size check)                48,573 (at most 72,000)
+DRC, LVS, routing, antenna        clean
+================================  ==========
+
+It still failed on the items of run 1 that were not in the layout (``structure``, ``gatesim``,
+``power``, ``ir``, the stale mutant row and ``record``), which were mended afterwards as above.
+A third run is needed to show them closed.
