@@ -151,6 +151,7 @@ module amu_tb;
   longint mreq_hold_until = 0;
   longint mreq_count = 0;
   longint mreq_last_edge = 0;
+  bit mreq_last_generation = 0;
   amu_model_pkg::atomic_c mreq_last_atomic;
 
   // COMPLETION RECEIVER
@@ -314,6 +315,7 @@ module amu_tb;
     mreq_count++;
     mreq_last_edge = now;
     mreq_last_atomic = atomic;
+    mreq_last_generation = mreq_flit[MREQ_GEN_BIT];
     pending = new();
     pending.serial = pending_serial++;
     pending.atomic = atomic;

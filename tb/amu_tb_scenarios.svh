@@ -151,9 +151,92 @@
     cycles += last - first + 1;
   endtask
 
+  // INTERLEAVED TAGS
+  // Thirty-two tags a partition, each past its first arrival, take their middle responses
+  // in turn on the partition's own link at full rate. A tag comes round only after its
+  // value has left the pipeline and the write buffer, so every response reads and writes
+  // the data table, which the access records confirm. Returns the lowest rate of the
+  // four partitions, per 1000 cycles.
+  task automatic interleaved_rate(output longint lowest);
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c by_partition [4][$];
+    logic [47:0] addresses[$];
+    bit set_used [256];
+    longint base;
+    int sent [4];
+    lowest = 1 << 30;
+
+    // distinct sets, each reaching the partition that the rotation gives it
+    for (int i = 0; i < 128; i++) begin
+      logic [7:0] set;
+      int target;
+      target = (model.last_partition + 1 + i) % 4;
+      do begin
+        set = $urandom;
+        if (WAYS_USED == 2) set[1] = target[1];
+      end while (set_used[set]);
+      set_used[set] = 1;
+      addresses.push_back(address_in_set(set));
+    end
+    send_batch(128, GROUP_9, batch, addresses);
+    if (batch.size() != 128) return;
+    foreach (batch[i]) by_partition[batch[i].tag / 256].push_back(batch[i]);
+    for (int partition = 0; partition < 4; partition++) begin
+      if (by_partition[partition].size() != 32) fail($sformatf("interleaved run put %0d tags in partition %0d", by_partition[partition].size(), partition));
+    end
+    hold_for_waves(batch);
+    release_wave(batch, 0);
+
+    amu_bench_pkg::archive.delete();
+    amu_bench_pkg::keep_records = 1;
+    for (int link = 0; link < 4; link++) response_edges[link].delete();
+    base = amu_bench_pkg::edge_number + 2;
+    for (int partition = 0; partition < 4; partition++) begin
+      sent[partition] = 0;
+      for (int arrival = 1; arrival < 8; arrival++) begin
+        foreach (by_partition[partition][i]) begin
+          release_one(wave_responses[by_partition[partition][i].serial][arrival], partition, base);
+          sent[partition]++;
+        end
+      end
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(40);
+    amu_bench_pkg::keep_records = 0;
+
+    for (int partition = 0; partition < 4; partition++) begin
+      longint span;
+      longint rate;
+      int reads;
+      int writes;
+      amu_bench_pkg::access_t accesses[$];
+      span = response_edges[partition][$] - response_edges[partition][0] + 1;
+      rate = response_edges[partition].size() * 1000 / span;
+      if (rate < lowest) lowest = rate;
+      reads = 0;
+      writes = 0;
+      accesses = amu_bench_pkg::archive[$sformatf("u_collect%0d.u_data0", partition)];
+      foreach (accesses[i]) begin
+        if (accesses[i].write) writes++;
+        else reads++;
+      end
+      if (verbose) $display("interleaved partition %0d: %0d responses in %0d cycles, %0d reads, %0d writes",
+                            partition, response_edges[partition].size(), span, reads, writes);
+      if (response_edges[partition].size() != sent[partition]) fail("interleaved responses left on other links");
+      if (reads != sent[partition] || writes != sent[partition]) begin
+        fail($sformatf("interleaved responses in partition %0d made %0d reads and %0d writes for %0d responses",
+                       partition, reads, writes, sent[partition]));
+      end
+      if (rate < 500) fail($sformatf("partition %0d absorbed interleaved tags at %0d per 1000 cycles, below 500", partition, rate));
+    end
+    release_wave(batch, 8);
+    wait_batch(batch);
+  endtask
+
   task automatic run_burst();
     longint responses;
     longint cycles;
+    longint interleaved;
     set_up_tables();
     hold_responses = 1;
     responses = 0;
@@ -165,6 +248,8 @@
     cycles = 0;
     repeat (6) burst_once(1, responses, cycles);
     $display("FIGURE responses_spread_per_kcycle %0d", responses * 1000 / cycles);
+    interleaved_rate(interleaved);
+    $display("FIGURE interleaved_responses_per_kcycle %0d", interleaved);
     hold_responses = 0;
   endtask
 
@@ -179,11 +264,49 @@
     return -1;
   endfunction
 
+  function automatic longint first_read(string path, int row, longint from_edge);
+    amu_bench_pkg::access_t accesses[$];
+    if (!amu_bench_pkg::archive.exists(path)) return -1;
+    accesses = amu_bench_pkg::archive[path];
+    foreach (accesses[i]) begin
+      if (!accesses[i].write && accesses[i].address == row && accesses[i].edge_number >= from_edge) return accesses[i].edge_number;
+    end
+    return -1;
+  endfunction
+
+  // The top's response path, from the edge that captures a flit on rspK_flit to the edge
+  // that captures it in the partition, is exactly 3 edges without contention. The
+  // partition reads its data table in C1, so the second arrival of an idle tag, which
+  // needs a read, is captured by the macros one edge after the partition took it.
+  function automatic longint response_path(amu_model_pkg::atomic_c atomic, int arrival);
+    longint read_edge;
+    longint path;
+    path = -1;
+    for (int macro = 0; macro < 5; macro++) begin
+      string name;
+      name = macro < 4 ? $sformatf("u_collect%0d.u_data%0d", atomic.tag / 256, macro) : $sformatf("u_collect%0d.u_check", atomic.tag / 256);
+      read_edge = first_read(name, atomic.tag % 256, atomic.responses[arrival].edge_number);
+      if (read_edge < 0 || read_edge > atomic.responses[arrival].edge_number + 20) begin
+        fail($sformatf("no read of arrival %0d from %s row %0d", arrival, name, atomic.tag % 256));
+        return -1;
+      end
+      if (path >= 0 && read_edge - 1 - atomic.responses[arrival].edge_number != path) fail("data table macros read at different edges");
+      path = read_edge - 1 - atomic.responses[arrival].edge_number;
+    end
+    if (path != 3) begin
+      fail($sformatf("response on link %0d reached the partition %0d edges after its capture, not 3",
+                     atomic.responses[arrival].link, path));
+    end
+    return path;
+  endfunction
+
   task automatic run_latency();
     amu_model_pkg::atomic_c batch[$];
     pending_c taken[$];
     longint hazard_worst;
     longint writeback_worst;
+    longint path_worst;
+    longint path;
     longint base;
     longint entry_edge;
     longint write_edge;
@@ -193,6 +316,7 @@
     hold_responses = 1;
     hazard_worst = 0;
     writeback_worst = 0;
+    path_worst = 0;
     amu_bench_pkg::keep_records = 1;
     for (int probe = 0; probe < 6; probe++) begin
       wait_core(40);
@@ -206,6 +330,8 @@
       wait_completed(batch[0]);
       partition = batch[0].tag / 256;
       row = batch[0].tag % 256;
+      path = response_path(batch[0], 1);
+      if (path > path_worst) path_worst = path;
       for (int arrival = 0; arrival < 2; arrival++) begin
         entry_edge = batch[0].responses[arrival].edge_number + 3;
         for (int macro = 0; macro < 5; macro++) begin
@@ -224,8 +350,62 @@
     hold_responses = 0;
     $display("FIGURE hazard_latency_cycles %0d", hazard_worst);
     $display("FIGURE writeback_latency_cycles %0d", writeback_worst);
+    $display("FIGURE response_path_edges %0d", path_worst);
     if (hazard_worst > 4) fail($sformatf("hazard latency %0d cycles, above 4", hazard_worst));
     if (writeback_worst > 7) fail($sformatf("write-back latency %0d cycles, above 7", writeback_worst));
+  endtask
+
+  // FORMAT TURNOVER
+  // Atomics to one set alternate between the two partitions that the set reaches, so
+  // every second atomic reopens the same tag. Formats go 3, 3, 5, 5, ..., so each reopen
+  // takes the lane codes opposite to the last open of that tag (format 5 is format 3
+  // with every lane code inverted). The member values make each pair of opposite codes
+  // give a different result: unsigned against keep first, signed against float32.
+  localparam logic [31:0] LANE_HALF = 32'hbf00_0000;     // -0.5
+  localparam logic [31:0] LANE_ONE = 32'hbf80_0000;      // -1.0
+
+  task automatic format_turnover();
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken[$];
+    logic [2:0] format_of_tag[int];
+    logic [7:0] set;
+    int reopened;
+    reopened = 0;
+    load_format(5, ~16'b11_10_01_00_11_10_01_00);
+    for (int round = 0; round < 6; round++) begin
+      set = $urandom;
+      for (int step = 0; step < 8; step++) begin
+        logic [3:0] opcode;
+        logic [2:0] format;
+        logic [15:0] context_id;
+        amu_model_pkg::atomic_c atomic;
+        longint base;
+        int gap;
+        opcode = pick(0, 1);
+        format = (step / 2) % 2 == 0 ? 3'd3 : 3'd5;
+        send_atomic(opcode, format, GROUP_3, address_in_set(set), context_id);
+        wait_allocated(context_id, atomic);
+        if (atomic == null) return;
+        wait_expanded(atomic);
+        if (format_of_tag.exists(atomic.tag)) begin
+          if (format_of_tag[atomic.tag] == format) fail($sformatf("tag %h reopened with its last format", atomic.tag));
+          reopened++;
+        end
+        format_of_tag[atomic.tag] = format;
+        take_held(atomic, taken);
+        foreach (taken[i]) begin
+          logic [31:0] lane;
+          lane = (i % 2 == 0) == (opcode == OP_MAX[3:0]) ? LANE_HALF : LANE_ONE;
+          taken[i].value = {LANES{lane}};
+          taken[i].flit[255:0] = taken[i].value;
+        end
+        gap = pick(1, 8);
+        base = amu_bench_pkg::edge_number + 2;
+        foreach (taken[i]) release_one(taken[i], round % 4, base + gap * i);
+        wait_completed(atomic);
+      end
+    end
+    if (reopened < 36) fail($sformatf("only %0d tags reopened with the opposite format", reopened));
   endtask
 
   // FORWARDING
@@ -320,6 +500,7 @@
       end
       wait_batch(batch);
     end
+    format_turnover();
     hold_responses = 0;
   endtask
 
@@ -799,6 +980,185 @@
     hold_responses = 0;
   endtask
 
+  // HAZARD TIMING
+  // Waits until every given atomic has completed, releasing held responses as they come
+  task automatic release_until_done(amu_model_pkg::atomic_c atomics[$]);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done) begin
+      release_all_held();
+      @(posedge clk_core);
+      done = 1;
+      foreach (atomics[i]) done = done && atomics[i].completed;
+      waited++;
+      if (waited > 3000) begin
+        fail("hazard case never drained");
+        return;
+      end
+    end
+  endtask
+
+  // A same-line successor is decided after the edge that puts the completion of the
+  // atomic ahead of it on cpl_flit, and no later than two edges after that edge
+  function automatic void check_after(amu_model_pkg::atomic_c atomic, amu_model_pkg::atomic_c earlier, string name);
+    longint bound;
+    bound = atomic.header_edge + 4;
+    if (earlier.completion_edge + 2 > bound) bound = earlier.completion_edge + 2;
+    if (atomic.decision_edge <= earlier.completion_edge) begin
+      fail($sformatf("%s: context %h decided at edge %0d, before its line was freed at %0d",
+                     name, atomic.context_id, atomic.decision_edge, earlier.completion_edge));
+    end else if (atomic.decision_edge > bound) begin
+      fail($sformatf("%s: context %h decided at edge %0d, header at %0d, freeing completion at %0d",
+                     name, atomic.context_id, atomic.decision_edge, atomic.header_edge, earlier.completion_edge));
+    end
+  endfunction
+
+  // Single-member completion latency, from the response capture to the completion launch
+  task automatic completion_latency(output int latency);
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken[$];
+    send_batch(1, GROUP_1, batch, '{random_address()});
+    take_held(batch[0], taken);
+    release_one(taken[0], 0, amu_bench_pkg::edge_number + 2);
+    wait_completed(batch[0]);
+    latency = batch[0].completion_edge - batch[0].responses[0].edge_number;
+    wait_core(20);
+  endtask
+
+  // One case of the sweep. Blockers hold a line (kind 0), fill a set (kind 1), or hold
+  // one way of a set whose other way the next atomic takes (kind 2). Atomic B then comes
+  // with C to B's line and D to another set right behind it, and the freeing completion
+  // is put offset edges after B's header. A probe P to B's line follows later. Every
+  // allocation is checked by the reference model for one entry a line and arrival order.
+  // Returns the offset reached, and for kind 2 the completion's edge relative to the
+  // edge that writes B's way.
+  task automatic hazard_timing_case(int kind, int offset, int latency, output int reached, output int to_write);
+    amu_model_pkg::atomic_c blockers[$];
+    amu_model_pkg::atomic_c list[$];
+    amu_model_pkg::atomic_c b;
+    amu_model_pkg::atomic_c c;
+    amu_model_pkg::atomic_c d;
+    amu_model_pkg::atomic_c probe;
+    pending_c taken[$];
+    logic [47:0] lines[$];
+    logic [47:0] target;
+    logic [7:0] set;
+    logic [15:0] b_context;
+    logic [15:0] c_context;
+    logic [15:0] d_context;
+    logic [15:0] probe_context;
+    longint start;
+    reached = -100;
+    to_write = -100;
+    set = $urandom;
+    lines.push_back(address_in_set(set));
+    if (kind == 1) begin
+      for (int i = 1; i < WAYS_USED; i++) lines.push_back(address_in_set(set));
+    end
+    target = kind == 0 ? lines[0] : address_in_set(set);
+    send_batch(lines.size(), GROUP_1, blockers, lines);
+    if (blockers.size() != lines.size()) return;
+    take_held(blockers[0], taken);
+
+    // B's header is captured at edge start; the freeing completion leaves at start + offset
+    start = amu_bench_pkg::edge_number + 30;
+    release_one(taken[0], 0, start + offset - latency - 1);
+    while (amu_bench_pkg::edge_number < start - 1) @(posedge clk_core);
+    keep_accepted = 1;
+    accepted.delete();
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, target | 48'(32 * pick(0, 1)), b_context);
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, target | 48'(32 * pick(0, 1)), c_context);
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, address_in_set(set + 8'd1), d_context);
+    wait_core(12);
+    keep_accepted = 0;
+    if (accepted.size() != 3) begin
+      fail("hazard case headers not accepted");
+      return;
+    end
+    b = accepted[0];
+    c = accepted[1];
+    d = accepted[2];
+    wait_completed(blockers[0]);
+    wait_allocated(b.context_id, b);
+    if (b == null) return;
+    if (b.header_edge != start) fail($sformatf("hazard case header at edge %0d, planned %0d", b.header_edge, start));
+    if (c.header_edge != b.header_edge + 2) fail("hazard case headers not back to back");
+    reached = blockers[0].completion_edge - b.header_edge;
+    if (kind == 2) to_write = blockers[0].completion_edge - (b.decision_edge + 1);
+    else check_after(b, blockers[0], $sformatf("kind %0d offset %0d", kind, offset));
+
+    // B's line stays in flight: C, D behind it and the probe are held
+    wait_core(10);
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, target | 48'(32 * pick(0, 1)), probe_context);
+    wait_core(30);
+    if (c.allocated) fail($sformatf("kind %0d offset %0d: second atomic to a line allocated while the first is in flight", kind, offset));
+    if (d.allocated) fail($sformatf("kind %0d offset %0d: atomic allocated ahead of a held one", kind, offset));
+    if (model.by_context[probe_context].allocated) fail($sformatf("kind %0d offset %0d: probe allocated while its line is in flight", kind, offset));
+    probe = model.by_context[probe_context];
+    list = blockers;
+    list.push_back(b);
+    list.push_back(c);
+    list.push_back(d);
+    list.push_back(probe);
+    release_until_done(list);
+    check_after(c, b, "second atomic to a line");
+    check_after(probe, c, "probe");
+  endtask
+
+  task automatic hazard_sweep();
+    int latency;
+    int reached;
+    int to_write;
+    bit offsets_seen [2][int];
+    bit writes_seen[int];
+    completion_latency(latency);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = -3; offset <= 8; offset++) begin
+        hazard_timing_case(kind, offset, latency, reached, to_write);
+        if (kind < 2) offsets_seen[kind][reached] = 1;
+        else writes_seen[to_write] = 1;
+      end
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
+        if (!offsets_seen[kind].exists(offset)) fail($sformatf("hazard sweep kind %0d missed offset %0d", kind, offset));
+      end
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      if (!writes_seen.exists(offset)) fail($sformatf("hazard sweep missed a free %0d edges from the way write", offset));
+    end
+  endtask
+
+  // Two and three atomics to one line with headers back to back: each is held until the
+  // one before completes
+  task automatic same_line_back_to_back();
+    logic [47:0] address;
+    logic [15:0] context_id;
+    amu_model_pkg::atomic_c chain[$];
+    for (int round = 0; round < 8; round++) begin
+      int count;
+      count = 2 + round % 2;
+      address = random_address() & ~48'h3f;
+      keep_accepted = 1;
+      accepted.delete();
+      for (int i = 0; i < count; i++) send_atomic(pick(0, 2), pick(0, 4), round < 4 ? GROUP_1 : GROUP_4, address | 48'(32 * pick(0, 1)), context_id);
+      wait_core(4 * count + 8);
+      keep_accepted = 0;
+      chain = accepted;
+      if (chain.size() != count) begin
+        fail("same-line headers not accepted");
+        return;
+      end
+      for (int i = 1; i < count; i++) begin
+        if (chain[i].header_edge != chain[i - 1].header_edge + 2) fail("same-line headers not back to back");
+      end
+      release_until_done(chain);
+      for (int i = 1; i < count; i++) check_after(chain[i], chain[i - 1], "same line back to back");
+    end
+  endtask
+
   // HAZARD
   task automatic run_hazard();
     amu_model_pkg::atomic_c first[$];
@@ -901,6 +1261,8 @@
       end
     end
     hold_responses = 1;
+    same_line_back_to_back();
+    hazard_sweep();
 
     // bursts on random addresses reach four partitions
     responses = 0;
@@ -970,6 +1332,45 @@
     wait_allocated(empty_context, empty);
     release_all_held();
     drain();
+    empty_group_then_line();
+  endtask
+
+  // An atomic right behind an empty-group atomic on its line (or a chain of two empty
+  // groups) is held until the error completion frees the entry, and then goes ahead:
+  // it is decided at the later of four edges after its header and two after the edge
+  // that puts the error completion on cpl_flit
+  task automatic empty_group_then_line();
+    logic [47:0] address;
+    logic [15:0] context_id;
+    keep_accepted = 1;
+    for (int round = 0; round < 8; round++) begin
+      int chain;
+      chain = round % 2 == 0 ? 1 : 2;
+      address = random_address() & ~48'h3f;
+      accepted.delete();
+      for (int i = 0; i < chain; i++) send_atomic(pick(0, 2), pick(0, 4), 250, address | 48'(32 * pick(0, 1)), context_id);
+      send_atomic(pick(0, 2), pick(0, 4), round % 4 < 2 ? GROUP_3 : GROUP_16, address | 48'(32 * pick(0, 1)), context_id);
+      drain();
+      if (accepted.size() != chain + 1) begin
+        fail("empty-group chain not accepted");
+        break;
+      end
+      for (int i = 1; i <= chain; i++) begin
+        longint bound;
+        if (accepted[i].header_edge != accepted[i - 1].header_edge + 2) fail("empty-group chain headers not back to back");
+        bound = accepted[i].header_edge + 4;
+        if (accepted[i - 1].completion_edge + 2 > bound) bound = accepted[i - 1].completion_edge + 2;
+        if (accepted[i].decision_edge <= accepted[i - 1].completion_edge) begin
+          fail($sformatf("context %h decided at edge %0d before the error completion of its line at %0d",
+                         accepted[i].context_id, accepted[i].decision_edge, accepted[i - 1].completion_edge));
+        end else if (accepted[i].decision_edge > bound) begin
+          fail($sformatf("context %h decided at edge %0d, header at %0d, error completion of its line at %0d",
+                         accepted[i].context_id, accepted[i].decision_edge, accepted[i].header_edge,
+                         accepted[i - 1].completion_edge));
+        end
+      end
+    end
+    keep_accepted = 0;
   endtask
 
   // RESETS
@@ -994,10 +1395,73 @@
     if (status != RING_IN_RESET) fail($sformatf("status read in the quiet window answered with status %0d", status));
   endtask
 
+  // Both resets together while the generation bit is 0 leave it at 0, so the responses
+  // of the discarded atomics carry the generation of the atomics that reopen their tags.
+  // They come back within MEMBER_TIMEOUT of the release, inside the quiet window, and
+  // must all be dropped as stale; the first atomics on the reopened tags then complete
+  // with their own values.
+  task automatic both_resets_generation_zero();
+    amu_model_pkg::atomic_c batch[$];
+    logic [47:0] addresses[$];
+    bit old_tag [1024];
+    int same_generation;
+    int reopened;
+    logic [15:0] context_id;
+    if (model.generation != 1'b0) begin
+      core_reset(80.0, 1, 8);
+      wait_started();
+    end
+    delay_min = 100;
+    delay_max = 600;
+    random_traffic(200);
+    hold_responses = 1;
+    random_traffic(150);
+    if (mreq_last_generation != 1'b0) fail("member requests carry generation 1 before the generation-0 reset");
+    foreach (model.by_context[key]) begin
+      if (model.by_context[key].allocated) begin
+        addresses.push_back(model.by_context[key].address);
+        old_tag[model.by_context[key].tag] = 1;
+      end
+    end
+    core_reset(80.0, 1, 8);
+    if (model.generation != 1'b0) fail("both resets together did not leave the generation at 0");
+
+    // every old response, held or still on its way, is of the current generation
+    same_generation = 0;
+    hold_responses = 0;
+    foreach (held[i]) release_one(held[i], pick(0, 3), amu_bench_pkg::edge_number + pick(1, 850));
+    held.delete();
+    for (int link = 0; link < 4; link++) begin
+      foreach (link_pending[link][i]) begin
+        if (link_pending[link][i].flit[RSP_GEN_BIT] == model.generation) same_generation++;
+        if (link_pending[link][i].due > amu_bench_pkg::edge_number + 850) link_pending[link][i].due = amu_bench_pkg::edge_number + 850;
+      end
+    end
+    if (same_generation < 8) fail($sformatf("only %0d old responses of the current generation", same_generation));
+    delay_min = 2;
+    delay_max = 20;
+    send_random(context_id);
+    wait_started();
+    check_counters();
+
+    // the same lines again, most on the tags that the old responses named
+    hold_responses = 1;
+    send_batch(addresses.size() < 24 ? addresses.size() : 24, GROUP_9, batch, addresses);
+    reopened = 0;
+    foreach (batch[i]) reopened += old_tag[batch[i].tag];
+    if (reopened == 0) fail("no tag of a discarded atomic reopened after both resets");
+    hold_responses = 0;
+    release_all_held();
+    wait_batch(batch);
+    drain();
+    check_counters();
+  endtask
+
   task automatic run_resets();
     ring_command_c command;
     logic [15:0] context_id;
     set_up_tables();
+    both_resets_generation_zero();
     delay_min = 2;
     delay_max = 60;
     for (int round = 0; round < 9; round++) begin
@@ -1033,6 +1497,7 @@
       check_formats();
     end
     drain();
+    both_resets_generation_zero();
   endtask
 
   // FOUR-STATE CHECK
