@@ -1,4 +1,4 @@
-include = ["signoff/amu.limits.toml", "signoff/amu_partition_$partition.toml"]
+include = ["signoff/amu.limits.toml", "signoff/amu_partition_$partition.toml", "signoff/amu_bumps.toml"]
 design = "designs/amu.json"
 
 # The partition's views exist once it has been laid out; before that (-D partition=rtl) it stands as its RTL ports
@@ -77,6 +77,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after global placement"
+
+[[inserted]]
+hold = { "u_collect*/scan_in*" = 0 }
+stage = "layout"
+reason = "the top's chains are stitched into the partitions' scan inputs after synthesis; those pins feed only the partitions' scan flip-flops, which scan_en = 0 holds in capture"
 
 # STRUCTURE
 [[allow]]
