@@ -82,7 +82,7 @@
       "+test=ecc +seed=7",
       "+test=hazard",
       "+test=malformed",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,7 @@
       "+test=ecc +seed=7",
       "+test=hazard",
       "+test=malformed",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11 +verilator+rand+reset+2"
     ],
     "instance": "dut.u_collect0",
     "timescale": "1ns/1ps"
