@@ -36,8 +36,10 @@ says which part is not exercised.
        ready point. The buffers are sized from that count (12 and 10 entries).
      - backpressure run (96 distinct tags of three members interleaved over four links,
        two completion credits, completion link held off 2,000 cycles, then the same lines
-       again), model run ``amu_pipeline_threshold``. The rate of one per two cycles is
-       not measured.
+       again), model run ``amu_pipeline_threshold``, burst run (32 tags a partition
+       interleaved at full rate, each response reading and writing the data table,
+       ``interleaved_responses_per_kcycle`` 506 in the slowest partition at commit
+       fc89ca9, bar 500)
    * - R3
      - Tag T, max, values 3, 9 and 5. The 3 waits in the write buffer, 9 is written
        directly in an idle cycle, then the buffer drains 3 over 9 and the third response
@@ -85,7 +87,8 @@ says which part is not exercised.
      - high
      - The loop is counted in the plan and each link gets 8 credits, 5 for the loop and 3
        of slack.
-     - burst run, ``responses_per_kcycle`` 4000 at commit f0822f5
+     - burst run, ``responses_per_kcycle`` 4000 at commit f0822f5, latency run (response
+       path of exactly 3 edges asserted on every link, ``response_path_edges`` 3)
    * - R8
      - Four 16-member atomics return together, four members on each link in member order.
        With one queue per link all four heads wait for partition 0 and 64 responses take
@@ -134,9 +137,9 @@ says which part is not exercised.
        flip-flop resets from the second, and macro enables, format writes and the
        generation bit are gated from it.
      - resets run (each reset alone and both together at 80 ns in mid-traffic, three times
-       each, no macro access after the reset takes hold), four-state run under ``make
-       bench-4state`` (from unknown flip-flops, a core reset in traffic). A random start
-       state is not run.
+       each, no macro access after the reset takes hold, starting from random initial
+       values), four-state run under ``make bench-4state`` (from unknown flip-flops, a
+       core reset in traffic)
    * - S2
      - A group with no valid entry has a member count of zero. No request leaves and no
        response arrives, so the tag and its hazard entry are never freed and every later
@@ -145,8 +148,9 @@ says which part is not exercised.
      - An error completion with status 4 frees the tag and the hazard entry, with no open
        and no member request.
      - malformed run (an empty group held behind an atomic to its line, then answered with
-       status 4, and empty groups among random traffic). No later atomic to the same line
-       is sent, so a hazard entry that is not freed shows only by chance.
+       status 4, empty groups among random traffic, and a valid atomic right behind one
+       or two empty groups on its line, decided after the error completion and within
+       the hazard bound below)
    * - S3
      - A receiver returned its initial credits right after its own release. Where the
        link's far end left reset a few cycles later, those credits were lost and the link
@@ -176,8 +180,9 @@ says which part is not exercised.
        after every core reset, the generation bit cleared when both resets meet, and a
        response to a tag that is not open dropped and counted as stale.
      - core_reset run (two core resets 150 cycles apart before a slow member answers, the
-       old responses dropped, no ingress credit before ``QUIET_CYCLES``), model run
-       ``amu_messages``
+       old responses dropped, no ingress credit before ``QUIET_CYCLES``), resets run
+       (both resets together with the generation bit at 0, the old responses returned
+       inside the quiet window and dropped), model run ``amu_messages``
    * - S6
      - Response credits are shared by the partitions. With each link returning
        AAAABBBBCCCCDDDD, all four links first serve partition A, and the responses for B,
@@ -204,9 +209,13 @@ With ``TAGS_PER_BANK`` of 128 only hazard ways 0 and 1 are allocated, so a set r
 the two partitions ``{set[1], set[0] ^ way}``, and four atomics on random lines do not
 always reach four partitions. The burst run therefore chooses its addresses so that its
 four atomics land in four partitions, and fails if two share one. Hazard ways 2 and 3 keep
-their macros and are read on every lookup, but never hold an entry at this setting.
+their macros and are read on every lookup, but never hold an entry at this setting. No
+bench run is made with ``TAGS_PER_BANK`` of 256.
 
-The model findings ``HAZ-1`` to ``HAZ-5`` have no directed bench test yet. The hazard run
-holds atomics on a line and on a full set and frees them long after the decision, but no
-run moves a free across the cycles around a lookup or an insert, or sends two headers to
-one line back to back.
+The hazard run covers the model findings ``HAZ-1`` to ``HAZ-5``. It sends two and three
+headers to one line two edges apart, moves the freeing completion from 3 edges before to
+8 after the header of an atomic held by its line or by a full set, with headers to the
+same line and to another set right behind it, and frees one way at every edge from 2
+before to 2 after the write of an insert into the other way. Every decision is checked
+to come after the freeing completion and no later than 4 edges after its header or 2
+edges after the freeing completion, whichever is later.
