@@ -89,13 +89,11 @@ Findings:
 * ``MSG-1``. Both resets together while the generation bit is 0 leave the bit at 0. A
   response from before the reset then matches the generation of a new atomic on the same
   tag. Without the quiet window the model combines it into the new atomic (1 reset, 18
-  steps). The quiet window alone prevents it. The bench test it needs asserts both
-  resets in mid-traffic with the generation bit at 0, returns the old responses within
-  ``MEMBER_TIMEOUT`` after release, and checks that each is dropped and counted as stale
-  and that the first atomics on the reused tags complete with their own values. No bench
-  run does this yet. The resets run asserts both resets together in mid-traffic three
-  times, but its order of resets leaves the generation bit at 1 before each of them, so
-  the old responses are dropped by their generation.
+  steps). The quiet window alone prevents it. The resets run covers it at its start and
+  at its end. It asserts both resets in mid-traffic with the generation bit at 0, returns
+  the old responses within 850 cycles of the release, so inside the quiet window, and
+  checks that each is dropped and counted as stale and that the first atomics on the
+  reopened tags complete with their own values.
 * ``MSG-2``. Two core resets inside one quiet window bring the generation bit back to its
   old value. Without the quiet window, which restarts at the second reset, an old
   response combines into a new atomic (2 resets, 19 steps). The core_reset run covers it:
@@ -253,19 +251,17 @@ every check but the deadlock check.
 * ``HAZ-1``. Without the bypass, two atomics to one line with headers back to back are
   both allocated. The second reads the set at the edge that registers the first's
   decision, so in its lookup cycle the first's line is neither in the macro nor in the
-  valid bits (bypass check, 5 cycles). The bench test it needs sends two and three
-  atomics to one line with back-to-back headers, and two atomics to different lines of a
-  set, checking that the later atomic is held until the earlier one completes. Only the
-  second part runs, in the hazard run, which fills a set with back-to-back headers to
-  different lines. Two headers to one line back to back are not sent.
+  valid bits (bypass check, 5 cycles). The hazard run covers it. It sends two and three
+  atomics to one line with headers two edges apart, and fills a set with back-to-back
+  headers to different lines, checking that each later atomic is held until the earlier
+  one completes.
 * ``HAZ-2``. If the valid bits of a set are written as one word, with the free winning
   over an insert of the same cycle, the insert's bit is lost. Lines 0 and 1 fill set 0,
   the completion of line 0 arrives in the cycle in which line 1's tag is written, and the
-  next atomic to line 1 takes line 1's way again (ownership, 10 cycles). The bench test
-  it needs completes the atomic in one way of a set in each cycle from two before to two
-  after the way macro write of an insert into the other way, then sends an atomic to the
-  inserted line and checks that it is held until the inserted atomic completes. No bench
-  run does this yet.
+  next atomic to line 1 takes line 1's way again (ownership, 10 cycles). The hazard run
+  covers it. It completes the atomic in one way of a set at every edge from 2 before to 2
+  after the way macro write of an insert into the other way, then sends atomics to the
+  inserted line and checks that they are held until the inserted atomic completes.
 * ``HAZ-3``. If a lookup ignores a free of its own cycle, the atomic is held with its
   line gone and a way free, and it waits for the next free of its set. Lines 0 and 1 fill
   set 0 and the completion of line 0 arrives while the next atomic to line 0 is in the
@@ -275,13 +271,11 @@ every check but the deadlock check.
   it is in the compare stage, because no free comes in the cycle of the way write. The
   reuse check finds this one cycle after the free. With the reuse check removed, the
   deadlock check finds it too (10 cycles).
-* The bench test that ``HAZ-3`` and ``HAZ-4`` need holds an atomic by its line, and one
-  by a full set, with the blocking completion moved across every cycle from the header's
-  capture to six cycles after it. The decision must be registered at H+4 or 2 edges after
-  the edge that puts the completion on ``cpl_flit``, whichever is later. No bench run
-  sweeps this. The hazard run frees held atomics long after their decision, which covers
-  ``HAZ-4`` (a held atomic that ignored frees would never be allocated) but not the
-  timing of ``HAZ-3``.
+* The hazard run covers ``HAZ-3`` and ``HAZ-4``. It holds an atomic by its line, and one
+  by a full set, with the blocking completion moved across every edge from 3 before the
+  header's capture to 8 after it. Each decision is checked to be registered after the
+  edge that puts the completion on ``cpl_flit``, and no later than 4 edges after the
+  header's capture or 2 edges after that edge, whichever is later.
 * ``HAZ-5``. If a header is taken while the compare stage holds an atomic, two faults
   follow. Line 0 is allocated, the next atomic to line 0 is held, and a third atomic to
   line 0 is taken behind it. If the completion of line 0 arrives in the cycle in which
@@ -289,12 +283,11 @@ every check but the deadlock check.
   the decision register holds it, and the third is allocated too (ownership, 8 cycles).
   If the completion arrives one cycle later, the third moves into the compare stage over
   the held atomic, which is lost, and is allocated in its place (order, 8 cycles, found
-  with the ownership checks removed). The bench test it needs holds an atomic on its
-  line with headers to the same line and to another line offered right behind it, and
-  moves the blocking completion across each cycle from 0 to 4 after the second header,
-  checking that every atomic is allocated once, one entry per line, in arrival order. The
-  hazard run holds an atomic with a header to another line behind it, but frees it only
-  long after, so the timing of ``HAZ-5`` is not run.
+  with the ownership checks removed). The hazard run covers it in the same sweep. Headers
+  to the same line and to another set follow the held atomic two edges apart, so the
+  blocking completion crosses every edge from 0 to 4 after the second header, and the
+  reference model checks that every atomic is allocated once, one entry per line, in
+  arrival order.
 
 Left out
 --------
@@ -306,7 +299,8 @@ Left out
   one, and the order between partitions is left free.
 * Cycle timing in the message model. Timers become the ordering assumptions above.
 * ECC and the poison bit, lane formats and opcodes other than max, malformed atomics,
-  and the ring.
+  and the ring. The forwarding run reopens tags with every lane code inverted from the
+  tag's last open.
 * Stale responses in the pipeline model. Those are the message model's part.
 * Credit counts at their real sizes. The links use 1 or 2 credits.
 * In the hazard model: four ways and partitions, the 256 sets and the set fold, the tag
@@ -315,6 +309,6 @@ Left out
 * Back-pressure from the expander in the hazard model. The RTL also holds an atomic in the
   compare stage while the expander's queue is full (``alloc_ready`` low), which the plan
   and the interface specification now state as the third hold. The model has no expander
-  queue.
+  queue, and no bench run moves a free across that hold.
 * The ingress credit buffer. The model offers a header in any cycle, and the header rule
   alone limits lookups to one every two cycles.
