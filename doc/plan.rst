@@ -306,15 +306,16 @@ latency                              bound       planned   measured
 ===================================  ==========  ========  ========================================
 header capture to hazard decision    at most 4   4         4 (``hazard_latency_cycles``)
 partition input to write-back        at most 7   6         6 (``writeback_latency_cycles``)
-top response path, port to C0        exactly 3   3         not measured (the latency run assumes 3)
+top response path, port to C0        exactly 3   3         3 (``response_path_edges``)           
 open to context, before a response   at least 4  4         not measured (follows from the member
                                                            time of 2 cycles)
 ===================================  ==========  ========  ========================================
 
-Both measured figures come from the testbench's latency run at commit f0822f5, with no
+The first two figures come from the testbench's latency run at commit f0822f5, with no
 contention, taken from the macro models' access records over six atomics. The write-back
-figure counts from E+3, so it holds only if the top's response path takes exactly 3 edges,
-which no run checks on its own.
+figure counts from E+3. From commit fc89ca9 the same run also checks that path: the second
+arrival of a probe on each link must read all five data macros exactly 4 edges after the
+link captures it (3 edges in the top, 1 in the partition), which gives ``response_path_edges``.
 
 Throughput
 ~~~~~~~~~~
