@@ -1,0 +1,44 @@
+Top sign-off attempts
+=====================
+
+No whole sign-off run of ``amu`` has finished. The command's own process grows past 20 GB at
+the top (87,600 cells placed, four partitions as views, the RTL of the partitions in the
+bench), and the machine's 47 GB were shared with proofs and simulations of other checks.
+
+======================  ===========================  =========================================================
+run                     stopped                      what it judged
+======================  ===========================  =========================================================
+whole, 8 cores          out of memory after 11 min   PASS size, design, placement, crossings; FAIL structure:
+                                                     84 unread inputs (the reserved bits 287:267 of each
+                                                     response link's flit)
+whole, 4 cores          out of memory                FAIL equiv: the partitions' ``scan_in`` pins are driven
+                                                     by the top's chains in the layout but tied low in the
+                                                     synthesized netlist
+timing only, 2 cores    stopped to free memory       PASS slack, 42 of 42 items; electrical, corners,
+                                                     parasitics. Clocks not judged
+whole, 3 cores          out of memory after 37 min   PASS lock, size, structure, design, placement,
+                                                     crossings, grid
+======================  ===========================  =========================================================
+
+From the timing-only run on layout T9:
+
+============================  ==========
+item                          slack
+============================  ==========
+setup, func, SS               +427.8 ps
+hold, func, SS                +33.3 ps
+setup, func, FF               +799.4 ps
+hold, func, FF                +10.7 ps
+============================  ==========
+
+The sign-off command times the top with the partitions as their Liberty views, so paths inside
+a partition are not in these figures. The flow's own final report at T9 reads +51.7 ps; the
+difference was not traced.
+
+Both failing items were mended in the configuration, with the reasons written there: the
+response header's reserved bits are listed as unread inputs, since the interface defines them
+as ignored, and the partitions' scan inputs are held in capture for the equivalence check.
+The bump plan's 126 VDD and 126 VSS points on M9 are the power sources.
+
+Open: a whole run of the top on a machine left to it alone, and the top's clock, power, drop,
+DRC and LVS items, which no run has judged yet.
