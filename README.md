@@ -10,8 +10,9 @@ hardened collection partition (`amu_collect`), with 28 SRAM macros.
 <img src="runs/amu_route.png" alt="Routed top level: the north band with the hazard and group table macros, the four partitions below" width="260">
 
 The design is **not signed off**. Both levels are routed with no router violation and have
-GDS. The partition's whole sign-off run fails only on items mended after it (see Status); the
-top's whole sign-off run is recorded in [runs/runs.rst](runs/runs.rst).
+GDS. The partition's whole sign-off run fails only on items mended after it (see Status). No
+whole sign-off run of the top has finished: each ran out of memory on the shared machine
+([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 ## Targets
 
@@ -21,8 +22,8 @@ with the flow's own timing. "Not yet" marks a target that no run has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition (sign-off), +51.7 ps top (flow) | S2, T9 at 10c987f |
-| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF (sign-off); top +10.7 ps (flow) | S2, T9 |
+| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +427.8 ps top on the partition views (sign-off timing checks) | S2; T9 at 10c987f |
+| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +33.3 ps SS, +10.7 ps FF (sign-off timing checks) | S2, T9 |
 | scan shift 100 MHz | slack >= 0 | partition +5,532 ps setup at SS (sign-off) | S2 |
 | ring 50 MHz | slack >= 0 | in the top's sign-off run | T9 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
@@ -63,7 +64,8 @@ Open:
   `test_mode`, the bench's macro lookup on netlists (which stopped gatesim, power and IR), a
   stale pending row and the missing run record. All four are mended; a third run has not
   been made.
-- The top's outcome is in [runs/runs.rst](runs/runs.rst).
+- No whole sign-off run of the top has finished; its timing checks passed in a partial run,
+  and its clocks, power, drop, DRC and LVS have not been judged.
 - The top needs about 19,000 hold buffers, because its clock latency is about 720 ps and
   every path carries the 5% derate on it. A shallower tree is the next layout step.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
