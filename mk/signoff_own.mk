@@ -24,16 +24,16 @@ flat-timing-fault:
 	grep -q "flat func slow setup WNS -" $(FLAT_FAULT_DIR)/period.log
 	echo "flat-timing-fault: the check failed on negative flat setup slack, as it must"
 
-# Wire resistance and capacitance of one partition instance tripled: its registers arrive late against the
+# Wire resistance and capacitance of u_collect0, which lies within the limit, tripled: its registers arrive late against the
 # top's and the other instances', so the flat port group must fail there
 port-skew-fault:
 	mkdir -p $(FLAT_FAULT_DIR)
 	spef=$$($(FLAT_TIMING) skew --inputs-only | awk '/slow parasitics/ { print $$3; exit }'); \
-	  python3 tests/faults/scale_spef.py $$spef $(FLAT_FAULT_DIR)/u_collect2_slow.spef 3
-	if $(FLAT_TIMING) skew --work $(FLAT_FAULT_DIR)/spef --flat-only --modes func --corners slow \
-	  --instance-spef u_collect2=$(FLAT_FAULT_DIR)/u_collect2_slow.spef | tee $(FLAT_FAULT_DIR)/spef.log; then \
+	  python3 tests/faults/scale_spef.py $$spef $(FLAT_FAULT_DIR)/u_collect0_slow.spef 3
+	if $(FLAT_TIMING) skew --work $(FLAT_FAULT_DIR)/spef --modes func --corners slow \
+	  --instance-spef u_collect0=$(FLAT_FAULT_DIR)/u_collect0_slow.spef | tee $(FLAT_FAULT_DIR)/spef.log; then \
 	  echo "port-skew-fault: the check passed a partition instance with tripled wire parasitics"; \
 	  exit 1; \
 	fi
-	grep -q "flat func slow clk_core: .* in .*u_collect2" $(FLAT_FAULT_DIR)/spef.log
+	grep -q "flat func slow clk_core: .*(in [^)]*u_collect0" $(FLAT_FAULT_DIR)/spef.log
 	echo "port-skew-fault: the check failed on the slowed instance's port registers, as it must"

@@ -7,6 +7,8 @@ import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from contextlib import nullcontext
+from threading import Lock
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -147,6 +149,9 @@ if options.inputs_only:
 
 
 # SESSIONS
+flat_lock = Lock()
+
+
 def session(kind, mode, corner):
     libraries = cell_libraries(corner)
     if kind == PARTITION:
@@ -191,16 +196,19 @@ def session(kind, mode, corner):
     for stale in [key_file, summary]:
         if os.path.exists(stale):
             os.remove(stale)
-    # A flat session takes about 6 GB, so it waits while a sign-off run leaves less than 10 GB free
-    while kind == "flat" and available_gb() < 10.0:
-        time.sleep(20)
-    begun = time.time()
-    threads = max(1, options.threads // 2)
-    with open(os.path.join(folder, "session.log"), "w") as output:
-        status = subprocess.run(["sta", "-no_splash", "-threads", str(threads), "-exit", os.path.join(HERE, "session.tcl")],
-                                env=dict(os.environ, **environment), stdout=output, stderr=subprocess.STDOUT).returncode
+    # A flat session takes about 6 GB. One runs at a time, and only while 16 GB are free, since a sign-off
+    # run beside it can take 30 GB.
+    with flat_lock if kind == "flat" else nullcontext():
+        while kind == "flat" and available_gb() < 16.0:
+            time.sleep(20)
+        begun = time.time()
+        threads = max(1, options.threads // 2)
+        with open(os.path.join(folder, "session.log"), "w") as output:
+            command = ["sta", "-no_splash", "-threads", str(threads), "-exit", os.path.join(HERE, "session.tcl")]
+            status = subprocess.run(command, env=dict(os.environ, **environment), stdout=output,
+                                    stderr=subprocess.STDOUT).returncode
     if status or not os.path.isfile(summary) or "session done" not in open(os.path.join(folder, "session.log")).read():
-        fail(f"timing session {kind} {mode} {corner} failed, see {folder}/session.log")
+        fail(f"timing session {kind} {mode} {corner} ended with status {status}, see {folder}/session.log")
     json.dump(key, open(key_file, "w"))
     return kind, mode, corner, folder, time.time() - begun, False
 
@@ -215,6 +223,8 @@ def available_gb():
 modes = options.modes.split(",")
 corners = options.corners.split(",")
 kinds = ["flat"] if options.flat_only else ["flat", PARTITION, TOP]
+if options.check == "skew" and options.flat_only:
+    fail("the flat port group is taken from the per-level runs, so skew needs them")
 jobs = [(kind, mode, corner) for kind in kinds for mode in modes for corner in corners]
 folders = {}
 with ThreadPoolExecutor(max_workers=2) as pool:
@@ -249,6 +259,42 @@ def signoff_figure(level, check, mode, corner):
 
 def show(value):
     return "      -" if value is None else f"{value:7.1f}"
+
+
+# PORT REGISTER CLOCK ARRIVAL
+arrival_cache = {}
+
+
+# A register with no arrival fails. In shift mode that includes every register behind a clock gate whose test
+# enable is held at 1, which OpenSTA propagates no clock edge through.
+def arrivals(folder):
+    if folder in arrival_cache:
+        return arrival_cache[folder]
+    rows = []
+    missing = []
+    for line in open(os.path.join(folder, "arrivals.tsv")):
+        clock, group, where, pin, early, late = line.rstrip("\n").split("\t")
+        if early == "none" or late == "none":
+            missing.append(pin)
+            continue
+        rows.append((clock, group, where, pin, (float(early) + float(late)) / 2.0))
+    if missing:
+        failures.append(f"{len(missing)} registers have no clock arrival in {folder}, first {missing[0]}")
+    arrival_cache[folder] = rows
+    return rows
+
+
+# Flat, the group is the top's registers on its ports and on the partition pins, as found with the top alone,
+# and each instance's registers on the partition's ports, as found with the partition alone
+def flat_members(mode, corner):
+    names = set()
+    for row in arrivals(folders[TOP, mode, corner]):
+        if row[1] in ("port", "boundary"):
+            names.add(row[3])
+    inner = [row[3] for row in arrivals(folders[PARTITION, mode, corner]) if row[1] == "port"]
+    for instance in INSTANCES:
+        names.update(f"{instance}/{name}" for name in inner)
+    return names
 
 
 # FLAT TIMING
@@ -290,17 +336,9 @@ if options.check == "timing":
                     print(f"    {slack:7.1f}  {start_level:10s} {start}  ->  {end_level:10s} {end}")
     print("sign-off run columns: partition, top (ps, from each level's report once its run has finished)")
 
-
-# PORT REGISTER CLOCK ARRIVAL
-def arrivals(folder):
-    rows = []
-    for line in open(os.path.join(folder, "arrivals.tsv")):
-        clock, group, where, pin, early, late = line.rstrip("\n").split("\t")
-        if early == "none" or late == "none":
-            failures.append(f"{pin} has no clock arrival in {folder}")
-            continue
-        rows.append((clock, group, where, pin, (float(early) + float(late)) / 2.0))
-    return rows
+    # A register that the clock does not reach is untimed, so its paths are unchecked
+    for folder in folders.values():
+        arrivals(folder)
 
 
 if options.check == "skew":
@@ -313,11 +351,13 @@ if options.check == "skew":
                 folder = folders[kind, mode, corner]
                 _, _, periods = read_summary(folder)
                 rows = arrivals(folder)
+                if kind == "flat":
+                    names = flat_members(mode, corner)
+                    rows = [(clock, "port" if pin in names else "other", where, pin, time)
+                            for clock, _, where, pin, time in rows]
                 for clock in sorted(periods):
                     everything = [row[4] for row in rows if row[0] == clock]
-                    # Flat, the partition's port registers and the top's registers on its pins join the top's ports
-                    groups = ("port", "boundary") if kind == "flat" else ("port",)
-                    members = [row for row in rows if row[0] == clock and row[1] in groups]
+                    members = [row for row in rows if row[0] == clock and row[1] == "port"]
                     if not everything:
                         failures.append(f"{kind} {mode} {corner} {clock}: no register found")
                         continue

@@ -86,8 +86,9 @@ if {[llength $boundary]} {
       lassign $row slack start finish
       puts $summary "crossing_$check\t$slack\t[where $start]\t$start\t[where $finish]\t$finish"
     }
-    report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-      -format end -digits 2 > $out/crossing_$check.rpt
+    sta::redirect_file_begin $out/crossing_$check.rpt
+    sta::report_path_ends $ends
+    sta::redirect_file_end
   }
 }
 puts "crossings after [expr {[clock seconds] - $started}] s"
