@@ -38,4 +38,5 @@ Records
 * ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 and 2 (S2 in the table).
 * ``top_route.rst``: T1 to T9, the top's clock trunk and routing.
 * ``top_signoff.rst``: the top's sign-off attempts on T9, none of which finished.
+* ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 

@@ -1,0 +1,36 @@
+Flat timing across the hierarchy
+================================
+
+``make flat-timing`` times the partition alone, the top alone on the partition's Liberty
+view, and the whole design flat (top and four partitions with their own parasitics), in both
+modes at SS and FF. Partition inputs come from its sign-off run S2, the top's from layout T9
+with parasitics extracted from the routed database.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +31.5       +99.8 / +54.3           +31.4      +31.4 / +33.4
+func FF             +308.1      +292.4 / +324.9         +10.6      +12.4 / +10.6
+shift SS            +414.4      +5532.6 / +414.4        +31.4      +31.4 / +33.4
+shift FF            +794.4      +5726.1 / +794.4        +11.3      +12.4 / +11.2
+==================  ==========  ======================  =========  ======================
+
+Slacks in ps, TNS 0 everywhere. Flat setup at func SS is 22.8 ps worse than the worse level;
+its worst boundary path runs from ``u_collect3`` ``cpl_valid`` into the completion arbiter
+(+59.7 ps). Hold inside the partition is not worse flat.
+
+The check fails on two findings:
+
+* Port registers (``make port-skew``): at each level alone they lie within 30 ps of their mean,
+  but flat at func SS the lower partitions' port registers (``u_collect2``, ``u_collect3``,
+  641.7 to 664.6 ps) arrive about 50 ps after the top's (584.6 to 608 ps), so 1,284 registers
+  lie more than 30 ps from the 609.9 ps mean. The taps of the trunk differ by about 35 ps, and
+  the partition view gives 258 ps of latency where the routed partition's mean is about 241.
+  The next clock tree must match the taps to the routed partition and to each other.
+* In shift mode the registers behind clock gates whose test enable is held high get no clock
+  in the open timer, so they go untimed in this script (a known trap of the timer). Sign-off's
+  own timing does time them.
+
+Each check was seen to fail on a planted fault: a 1100 ps clock in a copy of the SDC (flat
+setup -44.5 ps), and tripled wire parasitics on ``u_collect0`` (its port registers 761 to 807 ps
+against a 628.1 ps mean).

@@ -66,6 +66,8 @@ Open:
   been made.
 - No whole sign-off run of the top has finished; its timing checks passed in a partial run,
   and its clocks, power, drop, DRC and LVS have not been judged.
+- Flat across the hierarchy, the lower partitions' port registers are clocked about 50 ps
+  after the top's, beyond the 30 ps rule ([runs/flat_timing.rst](runs/flat_timing.rst)).
 - The top needs about 19,000 hold buffers, because its clock latency is about 720 ps and
   every path carries the 5% derate on it. A shallower tree is the next layout step.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
