@@ -24,6 +24,7 @@ with the flow's own timing. "Not yet" marks a target that no run has measured.
 | --- | --- | --- | --- |
 | core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +427.8 ps top on the partition views (sign-off timing checks) | S2; T9 at 10c987f |
 | hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +33.3 ps SS, +10.7 ps FF (sign-off timing checks) | S2, T9 |
+| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +31.5 ps SS, hold +10.6 ps FF; port registers fail (about 50 ps late in the lower partitions) | `make flat-timing`, S2 and T9 |
 | scan shift 100 MHz | slack >= 0 | partition +5,532 ps setup at SS (sign-off) | S2 |
 | ring 50 MHz | slack >= 0 | in the top's sign-off run | T9 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
