@@ -208,8 +208,8 @@ EQ_RESETS = $(if $(filter amu,$(LEVEL)),{rst_core_n: 0$(comma) rst_ring_n: 0},{r
 EQ_CONSTANTS = $(if $(filter amu,$(LEVEL)),{scan_en: 0$(comma) test_mode: 0},{scan_en: 0})
 EQ_LAST = 3_6_place_repair_timing
 
-.PHONY: eqcheck
-eqcheck: place
+.PHONY: equivalence
+equivalence: place
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	RESULTS_DIR=$(RESULTS) STEP=$(EQ_LAST) NETLIST_FILE=$(EQ_DIR)/in/net.v NETLIST_REMOVE_PORTS='scan_out*' \
