@@ -54,7 +54,7 @@ CI_STEPS := \
   signoff-quick@amu \
   signoff-quick@amu_collect \
   place@amu_collect \
-  eqcheck@amu_collect \
+  equivalence@amu_collect \
   synth@amu \
   early@amu_collect \
   early@amu \

@@ -67,7 +67,7 @@ var
   -- OWNERS
   ghost_entries: array [set_t] of array [way_t] of entry_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function set_of(l: line_t): set_t;
 begin

@@ -98,7 +98,7 @@ var
   messages: array [slot_t] of message_t;
   before: array [atomic_t] of array [atomic_t] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function free_slot_exists(): boolean;
 begin

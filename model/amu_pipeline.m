@@ -74,7 +74,7 @@ var
   ghost_macro_incarnation: array [tag_t] of boolean;
   ghost_macro_valid: array [tag_t] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure clear_response(var r: response_t);
 begin

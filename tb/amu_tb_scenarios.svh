@@ -749,7 +749,7 @@
     check_formats();
   endtask
 
-  // ECC HELPERS
+  // ECC FUNCTIONS
   function automatic string data_table_macro(int partition, int position);
     if (position < 256) return $sformatf("u_collect%0d.u_data%0d", partition, position / 64);
     return $sformatf("u_collect%0d.u_check", partition);

@@ -90,7 +90,7 @@ floorplan and macro checks, each seen to fail once on a planted fault.
 | `make model` | the protocol models (rumur; outside CI) |
 | `make synth LEVEL=amu_collect` | synthesis of one level into `build/LEVEL/synth/` |
 | `make place LEVEL=amu` | floorplan, power grid, scan and placement; the top builds the partition first |
-| `make eqcheck LEVEL=amu_collect` | equivalence of the placed netlist with the RTL |
+| `make equivalence LEVEL=amu_collect` | equivalence of the placed netlist with the RTL |
 | `make gds LEVEL=amu` | clock tree, routing and GDS; the top builds the routed partition and its views first |
 | `make early LEVEL=amu` | the sign-off command's early check on that level |
 | `make scan-shift LEVEL=amu` | shifts a pattern through every scan chain of the routed netlist |
