@@ -2,7 +2,9 @@ comma := ,
 
 # LEVEL AND FOLDERS
 LEVEL ?= amu_collect
-FLOW_THREADS := $(THREADS)
+# The placer and router give the same layout only at one thread count, and each step's key holds its
+# command line, so the layout steps run at a pinned count whatever THREADS the caller gives.
+FLOW_THREADS := 8
 LEVEL_BUILD = $(abspath $(BUILD))/$(LEVEL)
 SYNTH_DIR = $(LEVEL_BUILD)/synth
 FLOW_DIR = $(LEVEL_BUILD)/flow
