@@ -2,10 +2,13 @@ source $::env(PROJECT_FLOW)/cts_prepare.tcl
 
 # CLOCK TRUNK
 # clk_core runs from the south edge up the channel between the partition columns, with a repeater every
-# 50 um or less. One tap in the channel between the rows drives the lower pair's clock pins, one at the
-# foot of the north band the upper pair's, and the trunk ends in the root of the band's own tree. The
-# partitions' clock pins sit at the middle of their north edges, so each tap reaches its two pins over
-# the same length.
+# 50 um or less, to a branch point midway between the row channel and the foot of the north band. From
+# there two branches of equal length and equal repeaters run up to the band and down to the row channel:
+# the up branch ends in the band's root and the upper pair's tap, the down branch in the lower pair's tap.
+# Both pairs and the band thus share the trunk to the branch point and differ only by mirror images of
+# one another, so wiring that the estimate misjudges moves all three alike, and the lower pair needs no
+# long delay chain of its own. The partitions' clock pins sit at the middle of their north edges, so each
+# tap reaches its two pins over the same length.
 set block [ord::get_db_block]
 set trunk_cell BUFx12_ASAP7_75t_L
 set repeater_step 50.0
@@ -24,7 +27,7 @@ proc output_net {cell} {
 proc loads_except {net skipped} {
   set pins {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_full_name [get_cells -of_objects $pin]] ne $skipped} {
+    if {[lsearch -exact $skipped [get_full_name [get_cells -of_objects $pin]]] < 0} {
       lappend pins $pin
     }
   }
@@ -38,42 +41,58 @@ set trunk_x [expr {($upper_west_right + $upper_east_left) / 2.0 - 1.0}]
 set rows_y [expr {($lower_top + $upper_bottom) / 2.0}]
 set band_y [expr {$upper_top + 2.0}]
 set south_y [expr {$lower_bottom + 2.0}]
+set branch_y [expr {($rows_y + $band_y) / 2.0}]
 
-# Repeaters from the south edge to the row channel, the last one there
+# Repeaters from the south edge to the branch point, the last one there
 set trunk_cells {}
-set segments [expr {int(ceil(($rows_y - $south_y) / $repeater_step))}]
+set segments [expr {int(ceil(($branch_y - $south_y) / $repeater_step))}]
 set net [get_nets -of_objects [get_ports clk_core]]
 for {set index 0} {$index <= $segments} {incr index} {
-  set y [expr {$south_y + ($rows_y - $south_y) * $index / $segments}]
+  set y [expr {$south_y + ($branch_y - $south_y) * $index / $segments}]
   set cell [insert_buffer -buffer_cell $trunk_cell -net $net -location [list $trunk_x $y] \
     -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
   lappend trunk_cells $cell
   set net [output_net $cell]
 }
-set lower_tap [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins {u_collect2/clk_core u_collect3/clk_core}] \
-  -location [list [expr {$trunk_x + 1.5}] $rows_y] -buffer_name clock_tap_lower -net_name clock_tap_lower]
+set branch_net $net
+set branch_segments [expr {int(ceil(($band_y - $branch_y) / $repeater_step))}]
 
-# Repeaters from the row channel to the band, the last one the band's root
-set segments [expr {int(ceil(($band_y - $rows_y) / $repeater_step))}]
-set first [llength $trunk_cells]
-for {set index 1} {$index <= $segments} {incr index} {
-  set y [expr {$rows_y + ($band_y - $rows_y) * $index / $segments}]
-  set name clock_trunk_[expr {$first + $index - 1}]
-  set cell [insert_buffer -buffer_cell $trunk_cell -load_pins [loads_except $net [get_full_name $lower_tap]] \
+# Down branch, 1.5 um east of the trunk, to the row channel: each repeater takes the lower pair's clock
+# pins off the net above it, and the last one feeds the lower tap
+set lower_pins {u_collect2/clk_core u_collect3/clk_core}
+set down_cells {}
+for {set index 1} {$index <= $branch_segments} {incr index} {
+  set y [expr {$branch_y - ($branch_y - $rows_y) * $index / $branch_segments}]
+  set name clock_down_$index
+  set cell [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $lower_pins] \
+    -location [list [expr {$trunk_x + 1.5}] $y] -buffer_name $name -net_name $name]
+  lappend down_cells $cell
+}
+set lower_tap [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $lower_pins] \
+  -location [list [expr {$trunk_x + 3.0}] $rows_y] -buffer_name clock_tap_lower -net_name clock_tap_lower]
+
+# Up branch from the branch point to the band, the last repeater the band's root
+set up_cells {}
+set net $branch_net
+for {set index 1} {$index <= $branch_segments} {incr index} {
+  set y [expr {$branch_y + ($band_y - $branch_y) * $index / $branch_segments}]
+  set name clock_up_$index
+  set cell [insert_buffer -buffer_cell $trunk_cell -load_pins [loads_except $net [list [get_full_name [lindex $down_cells 0]]]] \
     -location [list $trunk_x $y] -buffer_name $name -net_name $name]
-  lappend trunk_cells $cell
+  lappend up_cells $cell
   set net [output_net $cell]
 }
 set upper_tap [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins {u_collect0/clk_core u_collect1/clk_core}] \
   -location [list [expr {$trunk_x + 1.5}] $band_y] -buffer_name clock_tap_upper -net_name clock_tap_upper]
 set band_net [get_full_name $net]
-set ::band_root_pin [get_full_name [get_pins -of_objects [lindex $trunk_cells end] -filter "direction == output"]]
+set ::band_root_pin [get_full_name [get_pins -of_objects [lindex $up_cells end] -filter "direction == output"]]
+set trunk_cells [concat $trunk_cells $down_cells $up_cells]
 
 # Legalized with the tree's own cells, and kept as they stand by every repair
 foreach cell [concat $trunk_cells [list $lower_tap $upper_tap]] {
   set_dont_touch $cell
 }
-puts "Clock trunk at x $trunk_x um: [llength $trunk_cells] repeaters, taps at y $rows_y and $band_y um"
+puts "Clock trunk at x $trunk_x um: [llength $trunk_cells] repeaters, branch at y $branch_y um, taps at y $rows_y and $band_y um"
 
 # GATED BRANCHES FIRST
 # Each clock gate's branch gets its tree ahead of the band's, so the band's tree is balanced against the
