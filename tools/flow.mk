@@ -137,7 +137,7 @@ place: floorplan
 # CLOCK TREE
 # The stock tree step starts from the copy of detailed placement, so the repaired placement takes its place.
 CTS_FILES = flow/$(LEVEL)/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(FUNC_SDC) \
-  $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl) $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
+  $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl flow/clock_taps_$(LEVEL).tcl) $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
 
 .PHONY: cts
 cts: place
@@ -147,7 +147,8 @@ cts: place
 	grep -A1 "^worst slack\|^tns\|skew" $(FLOW_DIR)/logs/asap7/$(LEVEL)/base/4_1_cts.log | tail -12
 
 # ROUTING
-ROUTE_FILES = flow/$(LEVEL)/route.mk $(wildcard flow/route_$(LEVEL).tcl)
+ROUTE_FILES = flow/$(LEVEL)/route.mk $(wildcard flow/route_$(LEVEL).tcl flow/clock_trim_$(LEVEL).tcl flow/clock_taps_$(LEVEL).tcl) \
+  $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
 
 .PHONY: grt route
 grt: cts
