@@ -56,7 +56,7 @@ proc band_root_loads {} {
   set root_net [get_nets -of_objects [get_pins $::band_root_pin]]
   set loads {}
   foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-    if {![string match clock_tap_upper* [get_full_name [get_cells -of_objects $pin]]]} {
+    if {![regexp {^clock_tap_upper[0-9]*$} [get_full_name [get_cells -of_objects $pin]]]} {
       lappend loads [get_full_name $pin]
     }
   }

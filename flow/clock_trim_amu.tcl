@@ -9,7 +9,12 @@ source $::env(PROJECT_FLOW)/clock_taps_amu.tcl
 unset_clock_latency [get_pins {u_collect*/clk_core}]
 
 # The band's root drives the upper tap
-set tap_input [get_pins -of_objects [get_cells clock_tap_upper*] -filter "direction == input"]
+set tap_input {}
+foreach cell [get_cells clock_tap_upper*] {
+  if {[regexp {^clock_tap_upper[0-9]*$} [get_full_name $cell]]} {
+    lappend tap_input [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
 if {[llength $tap_input] != 1} {
   utl::error FLW 944 "expected one upper tap, found [llength $tap_input] inputs"
 }
