@@ -38,15 +38,27 @@ proc pair_arrival {pins} {
   return [expr {$total / [llength $pins] + $::partition_latency * $::late_derate}]
 }
 
-# One more buffer between the pins' driver and the pins, at the driver's place
+# One more buffer between the pins' driver and the pins, at the driver's place. Tree buffers among the
+# loads are held as built, so they are freed for the insertion and held again.
 proc delay_pins {pins name} {
   set block [ord::get_db_block]
   set source_pin [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]
   set source [$block findInst [get_full_name [get_cells -of_objects $source_pin]]]
   lassign [$source getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
+  set held {}
+  foreach pin $pins {
+    set inst [[$block findITerm [get_full_name [get_pins $pin]]] getInst]
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
   set cell [insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $pins] -load_pins_on_diff_nets \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] -buffer_name $name -net_name $name]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   set_dont_touch $cell
   return $cell
 }

@@ -28,7 +28,14 @@ proc measure_taps {label} {
   }
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extracted as the final report does, and read back for the timer
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_trim.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_trim.spef
+}
+define_process_corner -ext_model_index 0 X
+extract_for_timing
 measure_taps "Routed"
 
 global_route -start_incremental
@@ -70,6 +77,6 @@ if {[llength $added] == 0} {
   global_route -end_incremental
   detailed_route {*}$::all_args
   puts "Tap trim: [llength $added] pads added, $rerouted wires routed again"
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
   measure_taps "Trimmed"
 }
