@@ -185,6 +185,7 @@ def session(kind, mode, corner):
         "FLAT_DERATE_SDC": " ".join(derates),
         "FLAT_BOUNDARY": " ".join(boundary),
         "FLAT_MACROS": " ".join(MACROS),
+        "FLAT_MODE": mode,
     }
     inputs = libraries + netlists + [path for path in parasitics if path not in INSTANCES + ["{}"]] + constraints + derates
     inputs += [os.path.join(HERE, "session.tcl")]
@@ -265,8 +266,8 @@ def show(value):
 arrival_cache = {}
 
 
-# A register with no arrival fails. In shift mode that includes every register behind a clock gate whose test
-# enable is held at 1, which OpenSTA propagates no clock edge through.
+# A register with no arrival fails. Shift sessions hold the clock gates' test enables at 0 for the timer (see
+# the session script), since it propagates no clock edge through a gate whose test enable is held at 1.
 def arrivals(folder):
     if folder in arrival_cache:
         return arrival_cache[folder]

@@ -38,6 +38,21 @@ foreach sdc $::env(FLAT_DERATE_SDC) {
   }
   close $file
 }
+# CLOCK GATES HELD OPEN
+# The open timer passes no clock edge through a clock gate whose test enable is held at 1, as shift mode
+# holds it, so the registers behind the gates would go untimed. In shift sessions each gate's test enable
+# is held at 0 instead: its enable is then free, the clock passes, and the registers' clock arrival is the
+# same as through an open gate.
+if {$::env(FLAT_MODE) eq "shift"} {
+  set gate_enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_enables [get_pins [get_full_name $gate]/SE]
+  }
+  if {[llength $gate_enables] > 0} {
+    set_case_analysis 0 $gate_enables
+  }
+  puts "clock gates opened for the timer: [llength $gate_enables]"
+}
 puts "constraints read after [expr {[clock seconds] - $started}] s"
 
 # SLACK
