@@ -1,6 +1,6 @@
 # SCAN STITCH BY LOCATION
 # After global placement the scan flops of each clock domain are cut into chains by x position, and each
-# chain runs through its flops in bands of rows. At the top, chain 4P+C of the core domain ends at scan input
+# chain runs through its flops in bands of rows, one clock gate's flops after another. At the top, chain 4P+C of the core domain ends at scan input
 # C of partition P, whose scan output C then drives the top's scan output 4P+C.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -119,6 +119,42 @@ proc serpentine {flops band_height direction} {
   return $ordered
 }
 
+# Within a slice, the flops behind one clock gate follow one another, so that a shift step between two of
+# them shares the gate's tree and needs no hold delay for the skew between gated branches. The groups run in
+# the half's direction by their mean row; with no clock gate, the order is the serpentine alone.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+proc serpentine_by_gate {flops band_height direction} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [gate_of $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set total 0.0
+    foreach inst $members {
+      set total [expr {$total + [lindex [$inst getLocation] 1]}]
+    }
+    set row [expr {$total / [llength $members]}]
+    lappend keyed [list [expr {$direction eq "down" ? -$row : $row}] $gate $members]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    set ordered [concat $ordered [serpentine [lindex $item 2] $band_height $direction]]
+  }
+  return $ordered
+}
+
 # FLOPS BY DOMAIN
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -150,8 +186,8 @@ foreach entry $::env(SCAN_CHAIN_CLOCKS) {
 
     # Down the west half and up the east half, so both ends come back to the north edge
     set half [expr {[llength $slice] / 2}]
-    set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] $band_height down] \
-      [serpentine [lrange $slice $half end] $band_height up]]
+    set order [concat [serpentine_by_gate [lrange $slice 0 [expr {$half - 1}]] $band_height down] \
+      [serpentine_by_gate [lrange $slice $half end] $band_height up]]
 
     # No chain ends on a synchronizer stage
     set end [expr {[llength $order] - 1}]
