@@ -64,3 +64,32 @@ DRC, LVS, routing, antenna        clean
 It still failed on the items of run 1 that were not in the layout (``structure``, ``gatesim``,
 ``power``, ``ir``, the stale mutant row and ``record``), which were mended afterwards as above.
 A third run is needed to show them closed.
+
+Sign-off run 3 (layout P3, S3 in the table)
+-------------------------------------------
+
+``signoff run signoff/amu_collect.toml -j 6 --record`` on the same layout P3, rebuilt at the
+pinned thread count with the same step keys, 51 minutes. Report summary, as printed::
+
+    PASS  lock, placement, size, structure, grid, design, lvs, crossings, electrical,
+          parasitics, slack (36 of 36), corners, equiv, rtl, power, coverage, routing,
+          exceptions, constrained, clocks, sdc, bench (14 of 14), ir, macros, drc,
+          gatesim (22 of 22), mutants, goals
+    N/A   frozen, rebuilt, antenna, levels, faults, record
+    SIGNOFF PASS amu_collect: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ==========
+item                              figure
+================================  ==========
+setup, func, SS / TT / FF         +99.8 / +247.8 / +292.4 ps
+hold, func, SS / TT / FF          +31.4 / +20.3 / +12.4 ps
+setup, shift, SS                  +5,532 ps
+clock pin slew, TT (limit 60)     57.96 ps
+clock skew                        23.1 ps
+port register skew                18.7 ps
+mutants, all and control          93.3%, 95.0%
+power (TT, with bench activity)   41.5 mW, of it 21.8 mW in the memories
+IR drop                           1.26 mV (0.18%)
+================================  ==========
+
+The figures stand in ``runs/signoff.csv``, written by the command.

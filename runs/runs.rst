@@ -17,6 +17,7 @@ P05    amu          placement       86e36e8      +34.4     0       +21.0     non
 P06    amu_collect  placement       86e36e8      +61.1     0       +9.7      none      --     7,274
 P3     amu_collect  routed          788c8f2      +89.1     0       +16.0     none      0      8,801
 S2     amu_collect  sign-off        788c8f2      +99.8     0       +12.4     --        0      --
+S3     amu_collect  sign-off        b20836b      +99.8     0       +12.4     --        0      --
 T9     amu          routed          10c987f      +51.7     0       +10.7     none      0      13,305
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
@@ -35,7 +36,8 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 and 2 (S2 in the table).
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 3 (S2 and S3 in
+  the table); S3 is SIGNOFF PASS.
 * ``top_route.rst``: T1 to T9, the top's clock trunk and routing.
 * ``top_signoff.rst``: the top's sign-off attempts on T9, none of which finished.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
