@@ -17,7 +17,7 @@ P05    amu          placement       86e36e8      +34.4     0       +21.0     non
 P06    amu_collect  placement       86e36e8      +61.1     0       +9.7      none      --     7,274
 P3     amu_collect  routed          788c8f2      +89.1     0       +16.0     none      0      8,801
 S2     amu_collect  sign-off        788c8f2      +99.8     0       +12.4     --        0      --
-S3     amu_collect  sign-off        b20836b      +99.8     0       +12.4     --        0      --
+S3     amu_collect  sign-off        8f60cd7      +99.8     0       +12.4     --        0      --
 T9     amu          routed          10c987f      +51.7     0       +10.7     none      0      13,305
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
