@@ -10,9 +10,9 @@ EARLY_OPTIONS_amu := -D partition=rtl
 early:
 	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT_$(LEVEL)) $(EARLY_OPTIONS_$(LEVEL))
 
-# Mutants join a level's quick checks once its bench passes
-QUICK_CHECKS_amu := lock,design,bench,mutants
-QUICK_CHECKS_amu_collect := lock,design,bench,mutants
+# Mutants join a level's quick checks once its bench passes, and line and branch coverage with them
+QUICK_CHECKS_amu := lock,design,bench,mutants,coverage
+QUICK_CHECKS_amu_collect := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-quick
 signoff-quick:
