@@ -195,11 +195,33 @@ views:
 	  if [ $$corner = fast ]; then libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  $(STAMP) $(VIEW_DIR)/views_$$corner.key --log $(VIEW_DIR)/views_$$corner.log \
 	    $(VIEW_KEY) $(VIEW_DIR)/view_func.sdc flow/views.tcl -- \
-	    env RESULTS_DIR=$(RESULTS) STEP=$(VIEW_STEP) KIT=$(KIT) VIEW_LIBS="$$libs" \
+	    env RESULTS_DIR=$(RESULTS) STEP=$(VIEW_STEP) KIT=$(KIT) VIEW_LIBS="$$libs" VIEW_NAME=amu_collect \
 	      VIEW_SDC=$(VIEW_DIR)/view_func.sdc VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
 	      $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl; \
 	done
 	if [ $(VIEW_STEP) = 6_final ]; then cp $(RESULTS)/6_final.gds $(VIEW_DIR)/amu_collect.gds; fi
+
+# TOP VIEWS FOR CHIP INTEGRATION
+# The routed top's abstract and timing views, one corner a session as for the partition, with the
+# partitions in each session as their own view of the same corner.
+TOP_VIEW_DIR = $(abspath $(BUILD))/amu/views
+TOP_RESULTS = $(abspath $(BUILD))/amu/flow/results/asap7/amu/base
+
+.PHONY: top-views
+top-views:
+	$(MAKE) --no-print-directory gds LEVEL=amu THREADS=$(THREADS)
+	mkdir -p $(TOP_VIEW_DIR)
+	grep -v set_driving_cell constraints/amu_func.sdc > $(TOP_VIEW_DIR)/view_func.sdc
+	for corner in slow typical fast; do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/amu_collect_slow.lib"; \
+	  if [ $$corner = typical ]; then libs="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/amu_collect_typical.lib"; fi; \
+	  if [ $$corner = fast ]; then libs="$(FAST_CELL_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/amu_collect_fast.lib"; fi; \
+	  $(STAMP) $(TOP_VIEW_DIR)/views_$$corner.key --log $(TOP_VIEW_DIR)/views_$$corner.log \
+	    $(TOP_RESULTS)/6_1_fill.key $(TOP_VIEW_DIR)/view_func.sdc flow/views.tcl $(VIEW_DIR)/amu_collect_$$corner.lib -- \
+	    env RESULTS_DIR=$(TOP_RESULTS) STEP=6_final KIT=$(KIT) VIEW_LIBS="$$libs" VIEW_NAME=amu \
+	      VIEW_SDC=$(TOP_VIEW_DIR)/view_func.sdc VIEW_DIR=$(TOP_VIEW_DIR) VIEW_CORNER=$$corner \
+	      $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl; \
+	done
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
