@@ -1,6 +1,7 @@
-# PARTITION VIEWS FOR THE TOP
-# One corner a session, and constraints without the port drivers, so arcs carry no driver delay. The routed
-# partition is timed on its extracted parasitics with its tree propagated; a placed one on estimates.
+# TIMING VIEWS AND ABSTRACT OF A LEVEL
+# The partition's views serve the top, the top's serve chip integration. One corner a session, and
+# constraints without the port drivers, so arcs carry no driver delay. A routed level is timed on its
+# extracted parasitics with its tree propagated; a placed one on estimates.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -17,5 +18,6 @@ if {$::env(STEP) eq "6_final"} {
 }
 catch {report_clock_latency -digits 1}
 
-write_timing_model -library_name amu_collect_$::env(VIEW_CORNER) $::env(VIEW_DIR)/amu_collect_$::env(VIEW_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/amu_collect.lef
+set name $::env(VIEW_NAME)
+write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}.lef

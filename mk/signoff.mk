@@ -47,14 +47,14 @@ signoff:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of both levels, the partition's abstract and timing views,
-# and the top's pin order for the crossbar neighbors.
+# GDS, netlist, parasitics and constraints of both levels, the abstract and timing views of both levels
+# (the partition's for the top, the top's for chip integration), and the pin order of both.
 HANDOFF = $(BUILD)/handoff
 ROUTED = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory gds LEVEL=amu THREADS=$(THREADS)
+	$(MAKE) --no-print-directory top-views LEVEL=amu THREADS=$(THREADS)
 	rm -rf $(HANDOFF)
 	for level in amu_collect amu; do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -64,6 +64,7 @@ handoff:
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/func_scan_off.sdc $(HANDOFF)/$$level/; \
 	done
 	cp $(BUILD)/amu_collect/views/amu_collect.lef $(BUILD)/amu_collect/views/amu_collect_*.lib $(HANDOFF)/amu_collect/
+	cp $(BUILD)/amu/views/amu.lef $(BUILD)/amu/views/amu_*.lib $(HANDOFF)/amu/
 	python3 scripts/pin_order.py $(call ROUTED,amu)/6_final.def $(HANDOFF)/amu/amu_pin_order.txt
 	python3 scripts/pin_order.py $(call ROUTED,amu_collect)/6_final.def $(HANDOFF)/amu_collect/amu_collect_pin_order.txt
 	ls -l $(HANDOFF)/*
