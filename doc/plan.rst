@@ -629,18 +629,22 @@ Clock plan
 
 ``clk_core`` enters at the middle of the south edge and runs north in a trunk along the
 channel between the partition columns, with its buffers placed in that channel and other
-logic kept out of it. The partitions' clock pins sit at the middle of their north edges,
-so all four taps are the same length. A tap leaves the trunk at the channel between the
-rows for the lower pair, and at the foot of the north band for the upper pair. At its
-north end the trunk feeds an H-tree over the north band, which clocks the top's registers.
-The eight top-level macros take their clock from that register tree and are balanced with
-the registers, with no separate macro tree.
+logic kept out of it. Midway between the channel between the rows and the foot of the
+north band the trunk branches into two branches of equal length and equal repeaters: the
+down branch ends in the lower pair's tap in the channel between the rows, the up branch in
+the upper pair's tap and the root of the north band's tree. Both pairs and the band thus
+share the trunk up to one point. The partitions' clock pins sit at the middle of their
+north edges, so each tap reaches its two pins over the same length. The band's tree clocks
+the top's registers. The eight top-level macros take their clock from that register tree
+and are balanced with the registers, with no separate macro tree.
 
 Each partition's internal latency, from its clock pin to its registers, is read from its
-timing view once its own tree is built. The top's tree is built with each partition clock
-pin as a sink that already carries that latency, so the top's leaves and the partitions'
-registers see the same arrival. Port registers hang on the branch nearest their edge.
-The tree is built to meet the specification's clock slew limit at the slow corner.
+timing view once its own tree is built, as the middle of the view's earliest and latest
+clock tree paths. Each tap is padded with delay buffers until the partitions' registers
+see the band registers' mean arrival: first on a global route of the top at the tree step,
+then once more on the routed and extracted top. Port registers hang on the branch nearest
+their edge. The tree is built to meet the specification's clock slew limit at the slow
+corner.
 
 ``clk_ring`` enters at the north edge and drives a small tree for ``amu_ring`` and its half
 of the handshake. The two clocks are asynchronous and are timed apart except for the
