@@ -34,3 +34,26 @@ The check fails on two findings:
 Each check was seen to fail on a planted fault: a 1100 ps clock in a copy of the SDC (flat
 setup -44.5 ps), and tripled wire parasitics on ``u_collect0`` (its port registers 761 to 807 ps
 against a 628.1 ps mean).
+
+Second run: layouts P3 and T11
+------------------------------
+
+``make flat-timing`` and ``make port-skew`` on the partition's layout P3 (parasitics
+extracted by the script) and the top's layout T11 (netlist and parasitics from its sign-off
+run). Shift sessions now hold each clock gate's test enable at 0 for the timer, so every
+register behind a gate has a clock arrival; the first run had left them untimed.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +64.3       +89.8 / +65.2           +29.4      +33.1 / +29.4
+func FF             +303.0      +289.9 / +306.0         +10.5      +13.1 / +10.5
+shift SS            +481.8      +5529.5 / +481.8        +29.4      +33.1 / +29.4
+shift FF            +820.4      +5725.7 / +820.4        +10.5      +13.1 / +7.8
+==================  ==========  ======================  =========  ======================
+
+Both checks pass. Flat setup at func SS is 0.9 ps worse than the top alone. The port group
+(5,836 registers: the top's on its ports and partition pins, and each instance's on the
+partition's ports) lies within +19.5 ps of its mean at SS and -14.7 ps at FF, against the
+30 ps limit (first run: 1,284 registers beyond it). The mirrored trunk branches and the tap
+trim of T10 and T11 (``top_route.rst``) closed the finding.
