@@ -9,24 +9,25 @@ hardened collection partition (`amu_collect`), with 28 SRAM macros.
 
 <img src="runs/amu_route.png" alt="Routed top level: the north band with the hazard and group table macros, the four partitions below" width="260">
 
-The design is **not signed off**. Both levels are routed with no router violation and have
-GDS. The partition's whole sign-off run fails only on items mended after it (see Status). No
-whole sign-off run of the top has finished: each ran out of memory on the shared machine
-([runs/top_signoff.rst](runs/top_signoff.rst)).
+The partition `amu_collect` is **signed off**: its whole sign-off run S3 on layout P3 ended
+in SIGNOFF PASS. The top `amu` is **not yet signed off**: its whole run on layout T11 had
+passed every group it had finished when this was written (see Status), and its floorplan
+check fails on one macro's orientation. Both levels are routed with no router violation and
+have GDS.
 
 ## Targets
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the testbench runs at the
-commit named. S2 is the partition's second whole sign-off run, T9 the top's routed layout
-with the flow's own timing. "Not yet" marks a target that no run has measured.
+commit named. S3 is the partition's third whole sign-off run (SIGNOFF PASS), T11 the top's
+routed layout. "Not yet" marks a target that no run has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +427.8 ps top on the partition views (sign-off timing checks) | S2; T9 at 10c987f |
-| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +33.3 ps SS, +10.7 ps FF (sign-off timing checks) | S2, T9 |
-| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +31.5 ps SS, hold +10.6 ps FF; port registers fail (about 50 ps late in the lower partitions) | `make flat-timing`, S2 and T9 |
-| scan shift 100 MHz | slack >= 0 | partition +5,532 ps setup at SS (sign-off) | S2 |
-| ring 50 MHz | slack >= 0 | in the top's sign-off run | T9 |
+| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition (sign-off); top slack 42 of 42 items pass (sign-off run on T11); flow +57.0 ps | S3; T11 at 8af018c |
+| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF (sign-off); top passes in the sign-off run; flat +29.4 ps SS, +10.5 ps FF | S3, T11 |
+| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +64.3 ps SS, hold +10.5 ps FF; port registers within 19.5 ps of their mean | `make flat-timing`, `make port-skew`, P3 and T11 |
+| scan shift 100 MHz | slack >= 0 | partition +5,532 ps setup at SS (sign-off); top +481.8 ps flat; chains flushed at both levels (`make scan-shift`) | S3, T11 |
+| ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | T11 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
 | I/O budgets | 530 / 530 / 470 / 590 ps, ring 40% | in the SDC, from the mean clock arrival; held by the sign-off sdc check | S2 |
 | outline, top | taller than wide, about 1.6:1, 56% | 332.8 x 530.0 um die, 1.60, 56.6% placed | P05 |
@@ -34,15 +35,16 @@ with the flow's own timing. "Not yet" marks a target that no run has measured.
 | channels between partitions | 10 um or less | 8.6 to 8.7 um | P05 |
 | pin edges | west, east, north as specified | 0 pins off their edge at either level | P05, P06 |
 | routing layers | partition M1-M5, top to M7, M8-M9 power | partition: 0 nets above M5 (sign-off) | S2 |
-| SLVT share | at most 35% per level | 0.1% partition, 3.7% top (`make check-vt`) | P3, T9 |
-| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition; top 45.3 ps at SS (flow) | S2, T9 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | top 2.04% VDD, 1.96% VSS from the flow without activity (estimate, over its share); partition not yet | T9 |
+| SLVT share | at most 35% per level | 0.1% partition, 1.6% top (`make check-vt`) | P3, T11 |
+| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition; top passes the sign-off clocks group | S3, T11 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.18% (sign-off, with bench activity); top 2.31% VDD, 2.18% VSS from the flow without activity (estimate, over its share); top sign-off figure not yet in | S3, T11 |
 | hazard latency | at most 4 cycles | 4 | bench `latency` at fc89ca9 |
 | write-back latency | at most 7 cycles | 6 | bench `latency` at fc89ca9 |
 | member requests | at least 950 per 1000 cycles | 1000 | bench `workload` at fc89ca9 |
 | responses, burst | at least 3800 per 1000 cycles | 4000 | bench `burst` at fc89ca9 |
 | responses, spread traffic | reported (second review, case 6) | 3200 | bench `burst` at fc89ca9 |
 | responses, interleaved tags | one per two cycles per partition | 506 per 1000 cycles | bench at fc89ca9 |
+| macro orientation | pins face the logic they serve | partition passes; top fails on the group table macro `u_expand.u_group3` (own check) | `make check-floorplan`, T11 |
 | withdrawn macro shape | referenced nowhere | no netlist instances it (`make check-withdrawn`) | 213ba22 |
 | cells | about 24,000 a partition, 18,000 top | 48,638 partition, 47,667 top (synthesis) | P02, P05 |
 
@@ -51,35 +53,39 @@ involves a macro path is an estimate.
 
 ## Status
 
+RTL frozen at commit `f0822f5`; the outline is fixed with it (partition die 143.7 x 143.9 um,
+top die 332.8 x 530.0 um).
+
 Closed: the specification and its review table, three protocol models, the RTL of every
-unit, the self-checking testbench (11 runs, all passing; mutants 28 of 30 and 18 of 20 in the
-partition, 27 of 30 and 17 of 20 at the top; line and branch coverage 100% in the partition),
-constraints for both modes at both levels, synthesis, scan, clock trees, routing and GDS at
-both levels, equivalence of the placed netlists with the RTL, the scan shift simulation
-through all 4 partition chains and all 17 top chains, and the early sign-off check on both
-levels.
+unit, the self-checking testbench (11 runs, all passing; line and branch coverage pass the
+sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
+synthesis, scan, clock trees, routing and GDS at both levels, the partition's whole sign-off
+(S3, SIGNOFF PASS, [runs/partition_route.rst](runs/partition_route.rst)), flat timing and
+port-register arrival across the hierarchy ([runs/flat_timing.rst](runs/flat_timing.rst)),
+the scan shift simulation through all 4 partition chains and all 17 top chains, and the
+hand-off views of both levels (`make handoff`).
 
 Open:
 
-- The partition's whole run S2 failed on four items that lay outside the layout: an unread
-  `test_mode`, the bench's macro lookup on netlists (which stopped gatesim, power and IR), a
-  stale pending row and the missing run record. All four are mended; a third run has not
-  been made.
-- No whole sign-off run of the top has finished; its timing checks passed in a partial run,
-  and its clocks, power, drop, DRC and LVS have not been judged.
-- Flat across the hierarchy, the lower partitions' port registers are clocked about 50 ps
-  after the top's, beyond the 30 ps rule ([runs/flat_timing.rst](runs/flat_timing.rst)).
-- The top needs about 19,000 hold buffers, because its clock latency is about 720 ps and
-  every path carries the 5% derate on it. A shallower tree is the next layout step.
+- The top's whole sign-off run on T11 had passed lock, size, structure, design, crossings,
+  equiv, grid, placement, bench, coverage, parasitics, electrical, slack (42 of 42),
+  corners, rtl, lvs, macros, gatesim, exceptions, constrained, clocks, sdc and routing, and
+  was still in drc, mutants, power and IR drop when this was written
+  ([runs/top_signoff.rst](runs/top_signoff.rst)). The top is not signed off until that run
+  ends in SIGNOFF PASS. Its drop estimate from the flow, without activity, is over the top's
+  2.0% share.
+- The project's floorplan check fails at the top: the group table macro `u_expand.u_group3`
+  stands mirrored with its pins away from its logic (pending row in `signoff/pending`).
+- The top still takes 6,667 hold buffers (down from about 19,000 once scan chains follow
+  their clock gates, [runs/top_route.rst](runs/top_route.rst)), mostly on scan shift steps.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the second review stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
-- RTL freeze is not declared, and coverage is not yet held in CI.
 
 ## Use
 
 `make test` is the test command. It runs what CI runs: the sign-off command's lock, design,
-bench and mutant checks on both levels, synthesis and placement of the partition, equivalence
+bench, mutant and coverage checks on both levels, synthesis and placement of the partition, equivalence
 of its placed netlist with the RTL, the early sign-off check on both levels, and the project's
 floorplan and macro checks, each seen to fail once on a planted fault.
 
