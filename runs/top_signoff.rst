@@ -55,8 +55,8 @@ seconds from its start::
     PASS  lock, size, structure, design, crossings (141), equiv (670), grid (1502), placement,
           bench, coverage, parasitics, electrical, slack 42 of 42 (3912), corners, rtl, lvs
           (4115), macros, gatesim 22 of 22 (4430), exceptions, constrained, clocks 16 of 16,
-          sdc, routing 6 of 6 (6237)
+          sdc, routing 6 of 6 (6237), mutants (8055)
     N/A   rebuilt, frozen, antenna
 
-At the time of this record the run was still in drc, mutants, power and ir; its verdict is
+At the time of this record the run was still in drc, power and ir; its verdict is
 given in the README's status once it ends, and is not claimed here.

@@ -69,8 +69,8 @@ Open:
 
 - The top's whole sign-off run on T11 had passed lock, size, structure, design, crossings,
   equiv, grid, placement, bench, coverage, parasitics, electrical, slack (42 of 42),
-  corners, rtl, lvs, macros, gatesim, exceptions, constrained, clocks, sdc and routing, and
-  was still in drc, mutants, power and IR drop when this was written
+  corners, rtl, lvs, macros, gatesim, exceptions, constrained, clocks, sdc, routing and
+  mutants, and was still in drc, power and IR drop when this was written
   ([runs/top_signoff.rst](runs/top_signoff.rst)). The top is not signed off until that run
   ends in SIGNOFF PASS. Its drop estimate from the flow, without activity, is over the top's
   2.0% share.
