@@ -665,13 +665,23 @@ partition            M1 and M2 rails on every      4 x 2 mW + 1.5 mW = 9.5 mW
                      row, M5 straps every 5.4 um
 top, north band      as the partition, M5 straps   4 x 2 mW + 4 x 1.5 mW = 14 mW
                      tied to M8 through M6, M7
-top, whole die       M8 and M9 mesh, tied down     4 x 9.5 mW for the partitions
-                     to every partition's M5
+top, whole die       M7 straps every 10.8 um;      4 x 9.5 mW for the partitions
+                     M8 and M9 mesh of 1.8 um
+                     straps every 5.6 um a net
+                     pair, tied down to every
+                     partition's M5 through M6
 ===================  ===========================  ==========================================
 
 The macros draw 52 mW in all. The logic's power comes from the sustained workload's
-activity on the final netlist. Neither it nor either drop is measured yet, because no
-level has been routed in a recorded run. The M5 straps cross the macros, which take their supply from their M4 pins below.
+activity on the final netlist. The M5 straps cross the macros, which take their supply
+from their M4 pins below.
+
+At the top, the partitions' current (each partition's power from its own recorded sign-off
+run, 41.5 mW) reaches them from the M8 and M9 mesh through M7 and M6. The first mesh (1.6 um
+straps every 21.6 um) dropped 2.8% of the slow corner's supply with that current in the
+layout's own estimate, where the partitions had counted as drawing nothing; straps near the
+deck's widest (2 um) every 5.6 um, and M7 every 10.8 um, bring it to 1.3% (runs record, top
+route, T12). The hazard ways' supply pins are the worst points.
 
 The bump plan is given as sources on M9. One VDD and one VSS source stand in every 40 um
 by 40 um tile of the die, VDD at the tile's centre and VSS at its corner, each on the

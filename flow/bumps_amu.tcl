@@ -45,6 +45,41 @@ proc onto_strap {straps x y} {
   return $best
 }
 
+# HARDENED BLOCK AND MEMORY CURRENT
+# The partitions' Liberty views carry no power, so each partition draws the power of its own recorded
+# sign-off run (runs/signoff.csv), and each memory draws its Liberty power plus the specification's
+# figure (2 mW a 256x64, 1.5 mW a 256x34 or 256x32), as the sign-off's drop analysis counts them.
+set record [file join [file dirname $::env(PROJECT_FLOW)] runs signoff.csv]
+set partition_mw {}
+set record_file [open $record r]
+foreach line [split [read $record_file] "\n"] {
+  lassign [split $line ,] record_name record_figure record_value
+  if {$record_name eq "amu_collect" && $record_figure eq "power_mw"} {
+    set partition_mw $record_value
+  }
+}
+close $record_file
+if {$partition_mw eq "" || ![string is double -strict $partition_mw]} {
+  utl::error FLW 931 "no power_mw of amu_collect in $record"
+}
+set memory_mw [dict create fakeram_256x64 2.0 fakeram7_256x34 1.5 fakeram7_256x32 1.5]
+set injected 0.0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "amu_collect"} {
+    set watts [expr {$partition_mw * 1e-3}]
+  } elseif {[dict exists $memory_mw $master_name]} {
+    set liberty_watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_corner]] 3]
+    set watts [expr {$liberty_watts + [dict get $memory_mw $master_name] * 1e-3}]
+  } else {
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set injected [expr {$injected + $watts}]
+  puts [format "Supply current of %s (%s): %.2f mW" [$inst getName] $master_name [expr {$watts * 1e3}]]
+}
+puts [format "Partitions and memories draw %.1f mW in all" [expr {$injected * 1e3}]]
+
 set columns [expr {int(ceil($die_width / $tile))}]
 set rows [expr {int(ceil($die_height / $tile))}]
 set listing [open $::env(RESULTS_DIR)/bump_sources.toml w]
@@ -66,6 +101,6 @@ foreach {net_name offset volts} [list VDD 0.5 $::env(VOLTAGE) VSS 0.0 0.0] {
   puts "Bump sources for $net_name: [llength $points] on [llength $straps] M9 straps"
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   analyze_power_grid -net $net_name -vsrc $::env(RESULTS_DIR)/bumps_$net_name.vsrc \
-    -error_file $::env(REPORTS_DIR)/ir_$net_name.rpt
+    -error_file $::env(REPORTS_DIR)/ir_$net_name.rpt -voltage_file $::env(REPORTS_DIR)/ir_$net_name.csv
 }
 close $listing

@@ -5,21 +5,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID AND MESH
-# Rails on M1 and M2, straps on M5 to M7, and the mesh on M8 and M9 over the whole die
+# Rails on M1 and M2, straps on M5 to M7, and the mesh on M8 and M9 over the whole die. The partitions draw
+# their current through M6 and M7 from the mesh, so the mesh is near the layers' widest strap (under the
+# deck's 2 um) at a pitch of 5.6 um and M7 at 10.8 um; with the partitions' recorded power the bump-fed
+# drop fell from 2.8% to 1.3% of the slow corner's supply (runs record, top route). Each M8 to M9
+# crossing takes at most 5 x 5 cuts, which keeps the cut count near 280,000 for 0.1% more drop.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 5 -max_columns 5
 
 # PARTITIONS
 # Their M5 supply straps meet the top's M6 straps that cross them
