@@ -11,6 +11,7 @@ SIGNOFF_STEPS := \
   signoff-level@amu \
   check-floorplan@amu_collect \
   check-floorplan@amu \
+  check-bumps@amu \
   check-withdrawn@all \
   check-vt@amu_collect \
   check-vt@amu \

@@ -37,3 +37,29 @@ port-skew-fault:
 	fi
 	grep -q "flat func slow clk_core: .*(in [^)]*u_collect0" $(FLAT_FAULT_DIR)/spef.log
 	echo "port-skew-fault: the check failed on the slowed instance's port registers, as it must"
+
+# BUMP SOURCES
+# The top's sign-off takes its supply sources from signoff/amu_bumps.toml, a copy of the list that the layout
+# writes; the copy must equal the list of the current layout.
+BUMP_LIST = $(BUILD)/amu/flow/results/asap7/amu/base/bump_sources.toml
+BUMP_COPY ?= signoff/amu_bumps.toml
+
+.PHONY: check-bumps check-bumps-fault
+check-bumps:
+	@test -s $(BUMP_LIST) || { echo "check-bumps: FAIL, no bump list at $(BUMP_LIST)"; exit 1; }
+	@if grep -v -e '^#' -e '^\[power\]$$' $(BUMP_COPY) | diff -q - $(BUMP_LIST) > /dev/null; then \
+	  echo "check-bumps: PASS, $(BUMP_COPY) equals the layout's bump list"; \
+	else \
+	  echo "check-bumps: FAIL, $(BUMP_COPY) differs from $(BUMP_LIST): copy it under its two header lines"; \
+	  exit 1; \
+	fi
+
+# A copy with one source moved must fail
+check-bumps-fault:
+	mkdir -p $(BUILD)/faults
+	sed '0,/\["M9", /s//["M9", 1/' signoff/amu_bumps.toml > $(BUILD)/faults/amu_bumps.toml
+	if $(MAKE) --no-print-directory check-bumps BUMP_COPY=$(BUILD)/faults/amu_bumps.toml; then \
+	  echo "check-bumps-fault: the check passed a moved source"; \
+	  exit 1; \
+	fi
+	echo "check-bumps-fault: the check rejected the moved source, as it must"
