@@ -12,6 +12,7 @@ SIGNOFF_STEPS := \
   check-floorplan@amu_collect \
   check-floorplan@amu \
   check-bumps@amu \
+  check-ir@amu \
   check-withdrawn@all \
   check-vt@amu_collect \
   check-vt@amu \

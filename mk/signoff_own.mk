@@ -63,3 +63,18 @@ check-bumps-fault:
 	  exit 1; \
 	fi
 	echo "check-bumps-fault: the check rejected the moved source, as it must"
+
+# STATIC DROP AT THE TOP
+# The layout's bump-fed solution of each supply net against the top's share of the limit; it stands in while the
+# sign-off command's ir check cannot run at the top (signoff/pending).
+.PHONY: check-ir check-ir-fault
+check-ir:
+	python3 scripts/check_ir --log $(BUILD)/amu/flow/logs/asap7/amu/base/6_report.log
+
+# The same solution against a limit of 1.0% must fail
+check-ir-fault:
+	if python3 scripts/check_ir --log $(BUILD)/amu/flow/logs/asap7/amu/base/6_report.log --limit 1.0; then \
+	  echo "check-ir-fault: the check passed a drop over a 1.0% limit"; \
+	  exit 1; \
+	fi
+	echo "check-ir-fault: the check failed on a drop over the limit, as it must"
