@@ -57,3 +57,35 @@ Both checks pass. Flat setup at func SS is 0.9 ps worse than the top alone. The 
 partition's ports) lies within +19.5 ps of its mean at SS and -14.7 ps at FF, against the
 30 ps limit (first run: 1,284 registers beyond it). The mirrored trunk branches and the tap
 trim of T10 and T11 (``top_route.rst``) closed the finding.
+
+Third run: layouts P3 and T12
+-----------------------------
+
+``make flat-timing`` and ``make port-skew`` on P3 and on the top's layout T12 (netlist and
+parasitics from its sign-off run). T12 changed only the top's power grid, so its placement,
+tree and routing were rebuilt from the floorplan.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +69.9       +89.8 / +83.8           +31.4      +33.1 / +31.4
+func FF             +306.7      +289.9 / +319.3         +9.7       +13.1 / +9.5
+shift SS            +461.1      +5529.5 / +461.1        +31.4      +33.1 / +31.4
+shift FF            +817.0      +5725.7 / +817.0        +9.7       +13.1 / +8.1
+==================  ==========  ======================  =========  ======================
+
+Flat timing passes. The port-register check fails at SS in both modes: 4 of the 5,837 port
+registers lie more than 30 ps from the group's mean of 650.3 ps, all in the lower partitions,
+the worst ``u_collect2/u_completion.cpl_data[40]`` at 681.5 ps (+31.2 ps). At FF the group lies
+within +22.5 ps. By instance, the port registers' mean arrivals at SS are 644.2 ps for the top,
+653.8 and 652.3 ps for ``u_collect0`` and ``u_collect1``, and 663.6 and 662.6 ps for
+``u_collect2`` and ``u_collect3``.
+
+Cause, from the layout's logs: at the tree step the lower tap took five pads for an estimated
+690.6 ps against the band's 698.8 ps; routed and extracted, the lower pair stands +10.9 ps and
+the upper pair +3.4 ps from the band registers' mean (675.2 ps). The trim pads only in whole
+pads of about 23.5 ps and only adds them, so it left both (under half a pad). It also aims at
+the mean of all of the top's registers, while the top's port registers, which this check
+judges, arrive about 9 ps before the partitions' upper pair in flat timing. Next: trim against
+the port registers' mean, and let the trim take back a tree-step pad or use a pad of about half
+the delay. Listed in ``signoff/pending`` as ``port_skew_amu``.

@@ -27,6 +27,9 @@ T10    trunk branches midway into mirrored up and down branches; taps          p
        extracted top                                                          and 50 ps late), 0 DRC
 T11    scan chains run one clock gate's flops after another                   hold buffers 6,667 (T10: 18,990),   +57.0
                                                                               0 DRC
+T12    top mesh: M8 and M9 straps of 1.8 um every 5.6 um, M7 every 10.8 um    drop estimate with the partitions'  +78.0
+                                                                              power 1.60% VDD, 1.55% VSS (T11
+                                                                              on the same count: 2.92%), 0 DRC
 =====  =====================================================================  ==================================  ============
 
 At T9 the 17,928 core registers are clocked 714.0 to 735.7 ps after the clock pin at SS, the
@@ -60,3 +63,33 @@ routing).
 
 The flow's own drop analysis with the bump plan gives 2.04% on VDD and 1.96% on VSS at T9,
 without activity. VDD is over the top's share of 2.0%.
+
+T12: the drop estimate above counted the partitions as drawing nothing, since their timing views
+carry no power, while the sign-off's drop analysis gives each hardened block the power of its
+own run. The layout's estimate now gives each partition the power of its recorded sign-off run
+(41.5 mW) and each memory its Liberty power plus the specification's figure, 199 mW in all
+beside the top's own cells. On T11 that read 2.92% on VDD and 2.72% on VSS at the slow corner.
+A map of the instance pin voltages put the worst drop on the partitions' and memories' pins,
+fed from 1.6 um M9 and M8 straps every 21.6 um (about 0.4 ohm a square) and M7 every 21.6 um.
+Trial grids on the T11 database, each rebuilt by the grid generator and solved with the same
+sources and currents in a scratch session (its script, a copy of the bump step with the grid
+torn up and rebuilt, is not kept in the repository, so these rows cannot be rebuilt by make),
+gave (VDD, slow corner):
+
+===================================================================  =========
+M7 pitch, M8 and M9 straps                                           drop
+===================================================================  =========
+21.6 um; 1.6 um every 21.6 um (T11)                                  2.82%
+10.8 um; 1.8 um every 10.8 um                                        1.56%
+10.8 um; 1.8 um every 7.2 um, at most 5 x 5 cuts a crossing          1.38%
+10.8 um; 1.8 um every 5.6 um, at most 5 x 5 cuts a crossing          1.30%
+10.8 um; 1.8 um every 5.6 um, full cut arrays                        1.21%
+===================================================================  =========
+
+The deck allows M8 and M9 straps under 2 um. T12 takes the 5.6 um mesh with at most 5 x 5 cuts
+(about 280,000 V8 cuts against 2.5 million for full arrays). Routed, it reads 1.60% on VDD and
+1.55% on VSS at the slow corner with the top's own cells at the flow's default activity; the
+hazard ways' supply pins are the worst points. Hold repair inserted 5,196 buffers after the tree
+and 4,334 after global routing (T11: 4,950 and 1,717); the cause of the rise after global routing
+was not traced.
+

@@ -60,3 +60,52 @@ seconds from its start::
 
 At the time of this record the run was still in drc, power and ir; its verdict is
 given in the README's status once it ends, and is not claimed here.
+
+The T11 run was stopped when the machine's session ended, with drc and ir unfinished, so it has
+no verdict.
+
+Layout T12, whole run 4
+-----------------------
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d) on layout T12 at commit 032a085,
+alone on the machine with the swap: 2 h 48 min. Verdict: SIGNOFF FAIL, 26 groups passed.
+Times in seconds from the start::
+
+    PASS  lock, size, structure, placement, design, equiv (712), grid (1934), crossings (2482),
+          rtl (2560), parasitics, electrical, slack 42 of 42 (4502), corners, coverage, bench,
+          macros, lvs (4737), gatesim 22 of 22 (5119), exceptions, clocks 16 of 16, constrained,
+          sdc (6748), routing 6 of 6 (7331), mutants (9201), drc 3 of 3 (10052), goals
+    ERROR power        run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+    ERROR ir           run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+    FAIL  levels       amu_collect: no run of its own has judged this GDS
+    N/A   rebuilt, frozen, antenna, faults, record
+
+Figures from the run's report (``runs/signoff.csv`` holds those it records):
+
+==========================  ==========  ==========  ==========
+slack                       SS          TT          FF
+==========================  ==========  ==========  ==========
+setup, func                 +88.5 ps    +250.7 ps   +321.0 ps
+hold, func                  +31.2 ps    +17.1 ps    +7.4 ps
+setup, shift                +481.1 ps   +700.4 ps   +824.7 ps
+hold, shift                 +31.2 ps    +17.1 ps    +7.4 ps
+==========================  ==========  ==========  ==========
+
+Clock latency 639.8 ps, skew 49.9 ps and slew 32.6 ps (the top's own registers), port skew
+31.6 ps (the command's port item passes), 80,064 placed cells and 47,750 logic cells. The DRC deck
+ran on 368 of the die's 1,836 windows, as the command draws them.
+
+Diagnosis:
+
+* power and ir: the top's locked limits give ``macro_mw`` for ``fakeram7_256x32``, whose only
+  instances stand inside the partitions, and this version of the command stops before the
+  analysis. The T11 run of an earlier version of the command got past the power step with the
+  same files. Listed in ``signoff/pending`` as a tool row; the layout's own bump-fed solution
+  stands in (``make check-ir``: 1.60% on VDD, 1.55% on VSS at the slow corner, with the
+  partitions at their recorded 41.5 mW each, against the top's 2.0%).
+* levels: the partition's DEF and netlist are those that its run S3 judged, but its GDS was
+  streamed again after that run, and the stream writes its date into the file, so the GDS
+  differs. Next: a stream without dates, or a whole partition run on the current GDS, before the
+  top's next run.
+* Not judged by the command at the top: the static drop, and the partitions' insides (their
+  own run S3).
