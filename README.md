@@ -10,24 +10,25 @@ hardened collection partition (`amu_collect`), with 28 SRAM macros.
 <img src="runs/amu_route.png" alt="Routed top level: the north band with the hazard and group table macros, the four partitions below" width="260">
 
 The partition `amu_collect` is **signed off**: its whole sign-off run S3 on layout P3 ended
-in SIGNOFF PASS. The top `amu` is **not yet signed off**: its whole run on layout T11 had
-passed every group it had finished when this was written (see Status), and its floorplan
-check fails on one macro's orientation. Both levels are routed with no router violation and
-have GDS.
+in SIGNOFF PASS. The top `amu` is **not signed off**: its whole run S4 on layout T12 ended in
+SIGNOFF FAIL with 26 groups passed; power and IR drop stop on an error of the sign-off command
+(pending, with the project's own drop check standing in), and levels fails because the
+partition's GDS was streamed again after S3 (see Status). Both levels are routed with no
+router violation and have GDS.
 
 ## Targets
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the testbench runs at the
-commit named. S3 is the partition's third whole sign-off run (SIGNOFF PASS), T11 the top's
-routed layout. "Not yet" marks a target that no run has measured.
+commit named. S3 is the partition's third whole sign-off run (SIGNOFF PASS), T12 the top's
+routed layout and S4 the top's whole sign-off run on it (SIGNOFF FAIL on power, ir, levels). "Not yet" marks a target that no run has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition (sign-off); top slack 42 of 42 items pass (sign-off run on T11); flow +57.0 ps | S3; T11 at 8af018c |
-| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF (sign-off); top passes in the sign-off run; flat +29.4 ps SS, +10.5 ps FF | S3, T11 |
-| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +64.3 ps SS, hold +10.5 ps FF; port registers within 19.5 ps of their mean | `make flat-timing`, `make port-skew`, P3 and T11 |
-| scan shift 100 MHz | slack >= 0 | partition +5,532 ps setup at SS (sign-off); top +481.8 ps flat; chains flushed at both levels (`make scan-shift`) | S3, T11 |
-| ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | T11 |
+| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +88.5 ps top (sign-off, slack 42 of 42 items) | S3; S4 at 032a085 |
+| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +31.2 ps SS, +7.4 ps FF (sign-off); flat +31.4 ps SS, +9.7 ps FF | S3, S4 |
+| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +69.9 ps SS, hold +9.7 ps FF; port registers: 4 of 5,837 beyond 30 ps of their mean at SS (+31.2 ps), **missed** | `make flat-timing`, `make port-skew`, P3 and T12 |
+| scan shift 100 MHz | slack >= 0 | partition +5,532 ps, top +481.1 ps setup at SS (sign-off); chains flushed at both levels (`make scan-shift`, 17 of 17 top chains on T12) | S3, S4 |
+| ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | S4 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
 | I/O budgets | 530 / 530 / 470 / 590 ps, ring 40% | in the SDC, from the mean clock arrival; held by the sign-off sdc check | S2 |
 | outline, top | taller than wide, about 1.6:1, 56% | 332.8 x 530.0 um die, 1.60, 56.6% placed | P05 |
@@ -35,16 +36,16 @@ routed layout. "Not yet" marks a target that no run has measured.
 | channels between partitions | 10 um or less | 8.6 to 8.7 um | P05 |
 | pin edges | west, east, north as specified | 0 pins off their edge at either level | P05, P06 |
 | routing layers | partition M1-M5, top to M7, M8-M9 power | partition: 0 nets above M5 (sign-off) | S2 |
-| SLVT share | at most 35% per level | 0.1% partition, 1.6% top (`make check-vt`) | P3, T11 |
-| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition; top passes the sign-off clocks group | S3, T11 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.18% (sign-off, with bench activity); top 2.31% VDD, 2.18% VSS from the flow without activity (estimate, over its share); top sign-off figure not yet in | S3, T11 |
+| SLVT share | at most 35% per level | 0.1% partition, 3.5% top (`make check-vt`) | P3, T12 |
+| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition, 32.6 ps top (sign-off) | S3, S4 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.18% (sign-off, with bench activity); top 1.60% VDD, 1.55% VSS at SS from the layout's bump-fed solution with the partitions at their recorded power (`make check-ir`, standing in: the sign-off's ir check stops on a tool error) | S3, T12 |
 | hazard latency | at most 4 cycles | 4 | bench `latency` at fc89ca9 |
 | write-back latency | at most 7 cycles | 6 | bench `latency` at fc89ca9 |
 | member requests | at least 950 per 1000 cycles | 1000 | bench `workload` at fc89ca9 |
 | responses, burst | at least 3800 per 1000 cycles | 4000 | bench `burst` at fc89ca9 |
 | responses, spread traffic | reported (second review, case 6) | 3200 | bench `burst` at fc89ca9 |
 | responses, interleaved tags | one per two cycles per partition | 506 per 1000 cycles | bench at fc89ca9 |
-| macro orientation | pins face the logic they serve | partition passes; top fails on the group table macro `u_expand.u_group3` (own check) | `make check-floorplan`, T11 |
+| macro orientation | pins face the logic they serve | both levels pass (own check) | `make check-floorplan`, P3 and T12 |
 | withdrawn macro shape | referenced nowhere | no netlist instances it (`make check-withdrawn`) | 213ba22 |
 | cells | about 24,000 a partition, 18,000 top | 48,638 partition, 47,667 top (synthesis) | P02, P05 |
 
@@ -60,24 +61,32 @@ Closed: the specification and its review table, three protocol models, the RTL o
 unit, the self-checking testbench (11 runs, all passing; line and branch coverage pass the
 sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
 synthesis, scan, clock trees, routing and GDS at both levels, the partition's whole sign-off
-(S3, SIGNOFF PASS, [runs/partition_route.rst](runs/partition_route.rst)), flat timing and
-port-register arrival across the hierarchy ([runs/flat_timing.rst](runs/flat_timing.rst)),
+(S3, SIGNOFF PASS, [runs/partition_route.rst](runs/partition_route.rst)), flat timing
+across the hierarchy ([runs/flat_timing.rst](runs/flat_timing.rst)),
 the scan shift simulation through all 4 partition chains and all 17 top chains, and the
 hand-off views of both levels (`make handoff`).
 
 Open:
 
-- The top's whole sign-off run on T11 had passed lock, size, structure, design, crossings,
-  equiv, grid, placement, bench, coverage, parasitics, electrical, slack (42 of 42),
-  corners, rtl, lvs, macros, gatesim, exceptions, constrained, clocks, sdc, routing and
-  mutants, and was still in drc, power and IR drop when this was written
-  ([runs/top_signoff.rst](runs/top_signoff.rst)). The top is not signed off until that run
-  ends in SIGNOFF PASS. Its drop estimate from the flow, without activity, is over the top's
-  2.0% share.
-- The project's floorplan check fails at the top: the group table macro `u_expand.u_group3`
-  stands mirrored with its pins away from its logic (pending row in `signoff/pending`).
-- The top still takes 6,667 hold buffers (down from about 19,000 once scan chains follow
-  their clock gates, [runs/top_route.rst](runs/top_route.rst)), mostly on scan shift steps.
+- The top's whole sign-off run S4 on T12 passed lock, size, structure, placement, design,
+  equiv, grid, crossings, rtl, parasitics, electrical, slack (42 of 42), corners, coverage,
+  bench, macros, lvs, gatesim, exceptions, clocks, constrained, sdc, routing, mutants, drc and
+  goals, and ended in SIGNOFF FAIL ([runs/top_signoff.rst](runs/top_signoff.rst)):
+  - power and ir (pending, `tool:`): the command stops with "power.macro_mw:
+    fakeram7_256x32 must be a macro of the layout", since the top's locked limits name that
+    memory, which stands only inside the partitions. The project's own check `make check-ir`
+    stands in: the layout's bump-fed drop is 1.60% on VDD and 1.55% on VSS at the slow corner,
+    with each partition at its recorded 41.5 mW, against the top's 2.0% share.
+  - levels (pending): the partition's GDS was streamed again after its run S3 (same DEF and
+    netlist; the stream writes its date into the file), so no partition run has judged the
+    GDS that the top holds.
+- Port registers across the hierarchy (`make port-skew`, pending): 4 of 5,837 lie up to
+  31.2 ps from the group's mean at SS, 1.2 ps over the 30 ps limit. The lower tap is 10.9 ps
+  late after routing, and the trim adds only whole 23.5 ps pads
+  ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- The top takes 9,530 hold buffers on T12 (6,667 on T11, about 19,000 before scan chains
+  followed their clock gates; [runs/top_route.rst](runs/top_route.rst)); the rise after global
+  routing at T12 is not traced.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the second review stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
@@ -101,6 +110,7 @@ floorplan and macro checks, each seen to fail once on a planted fault.
 | `make early LEVEL=amu` | the sign-off command's early check on that level |
 | `make scan-shift LEVEL=amu` | shifts a pattern through every scan chain of the routed netlist |
 | `make check-vt LEVEL=amu` | SLVT share of the level's cells |
+| `make check-ir`, `make check-bumps` | the top's bump-fed drop against its share; the sign-off's bump list against the layout's |
 | `make flat-timing`, `make port-skew` | timing and port-register clock arrival across the hierarchy |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
 | `make handoff` | GDS, netlist, parasitics, constraints, partition views and pin order in `build/handoff/` |
