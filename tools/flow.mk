@@ -168,8 +168,10 @@ final: route
 	$(call flow_step,6_1_fill,5_3_fillcell,$(FINAL_FILES),do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 gds: final
-	$(STAMP) $(RESULTS)/6_final_gds.key $(RESULTS)/6_1_fill.key $(if $(PARTITION_LIBS),$(VIEW_DIR)/amu_collect.gds) -- \
-	  sh -c 'rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds && $(ORFS) do-gds'
+	$(STAMP) $(RESULTS)/6_final_gds.key $(RESULTS)/6_1_fill.key $(if $(PARTITION_LIBS),$(VIEW_DIR)/amu_collect.gds) \
+	  flow/gds_no_dates.py -- \
+	  sh -c 'rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds && $(ORFS) do-gds && \
+	    python3 flow/gds_no_dates.py $(RESULTS)/6_final.gds'
 	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory picture LEVEL=$(LEVEL) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_STAGE=route
 	$(if $(filter amu_collect,$(LEVEL)),$(MAKE) --no-print-directory views LEVEL=amu_collect THREADS=$(THREADS))
