@@ -1,41 +1,128 @@
-# PARTITION TAPS AGAINST THE BAND
-# Shared by the tree step and the routed tap trim. The partitions' registers should see the band
-# registers' mean arrival. Both sides are taken at the slow corner's late arrival: the band as the mean of
-# its registers' clock pins, a partition as its clock pin plus its own latency, which is the middle of its
-# view's earliest and latest clock tree path (a mean without derates) times the constraints' late derate.
-# A tap is delayed by buffers at its own place; if a pair comes late, the band's root is delayed instead.
+# PARTITION TAPS AGAINST THE TOP'S PORT REGISTERS
+# Shared by the tree step and the routed tap trim. The partitions' registers should see the same clock as
+# the top's registers on the top's ports and on the partition pins, the group that the port-register skew
+# limit judges across the hierarchy. Both sides are taken at the slow corner's late arrival: the top's as
+# the mean of those registers' clock pins, a partition as its clock pin plus its own latency times the
+# constraints' late derate. The latency is the middle of the view's earliest and latest clock tree path at
+# the transition that the pin sees (the partition's port registers alone have a mean of 241.9 ps against
+# the view's 241.0 at no transition). On T12, latency taken at no transition had judged the pairs 8 to 11
+# ps earlier against the top's port registers than flat timing found them; at the pins' transition the
+# estimate came within 1 to 3 ps of flat timing. A tap is delayed by buffers at its own place; if a pair
+# comes late, the band's root is delayed instead.
 set ::late_derate 1.05
 set ::pad_cell BUFx12_ASAP7_75t_L
 set ::taps [dict create \
   clock_tap_lower {u_collect2/clk_core u_collect3/clk_core} \
   clock_tap_upper {u_collect0/clk_core u_collect1/clk_core}]
 
-proc band_mean_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock] || [get_full_name [get_property $pin clocks]] ne "clk_core"} {
+# Registers on port paths, as the flat check finds them: in the fanout of the top's inputs and of the
+# partition pins, and in the fanin of the top's outputs and of the partition pins, through pins that are
+# neither clocks nor held by the mission setting's case analysis (scan shift and test mode off). The
+# case analysis is taken back once the registers are found.
+proc port_register_clock_pins {} {
+  if {[info exists ::port_register_pins]} {
+    return $::port_register_pins
+  }
+  set mission [file join [file dirname $::env(PROJECT_FLOW)] constraints func_scan_off.sdc]
+  source $mission
+  set boundary [get_pins {u_collect*/*}]
+  set names {}
+  foreach {starts ends} [list [active_pins [all_outputs]] [active_pins [all_inputs]] \
+                              [active_pins $boundary] [active_pins $boundary]] {
+    foreach cell [get_fanout -from $ends -flat -endpoints_only -only_cells -trace_arcs timing] {
+      dict set names [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to $starts -flat -startpoints_only -only_cells -trace_arcs timing] {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set ::port_register_pins {}
+  dict for {name unused} $names {
+    if {[string match u_collect* $name]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    if {[get_full_name [get_property $pin clocks]] ne "clk_core"} {
+      continue
+    }
+    lappend ::port_register_pins $pin
+  }
+  if {[llength $::port_register_pins] == 0} {
+    utl::error FLW 945 "no clk_core register of the top's on a port or partition pin"
+  }
+  puts "Port registers of the top: [llength $::port_register_pins] clk_core registers"
+  return $::port_register_pins
+}
+
+proc active_pins {pins} {
+  set kept {}
+  foreach object $pins {
+    set pin [sta::get_port_pin_error pin $object]
+    if {[sta::is_clock_src $pin] || [sta::is_clock $pin]} {
+      continue
+    }
+    if {[sta::pin_case_logic_value $pin] in {0 1}} {
+      continue
+    }
+    lappend kept $object
+  }
+  return $kept
+}
+
+# A clock pin's late arrival. The flow's sessions hold the slow and fast corners, and the early arrival
+# that the timer gives there is the fast corner's, so the late one stands for the pin; the late derate
+# scales both sides alike.
+proc late_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || $late eq "INF" || $late eq "-INF"} {
+    return ""
+  }
+  return $late
+}
+
+proc mean_arrival {pins what} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
     }
   }
   if {$count == 0} {
-    utl::error FLW 943 "no clk_core register has a clock arrival"
+    utl::error FLW 946 "no clock arrival at $what"
   }
   return [expr {$total / $count}]
 }
 
-# Late arrival of a pair's registers: the mean of its clock pins plus the partition's latency
+proc port_mean_arrival {} {
+  return [mean_arrival [port_register_clock_pins] "the top's port registers"]
+}
+
+proc band_mean_arrival {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq "clk_core"} {
+      lappend pins $pin
+    }
+  }
+  return [mean_arrival $pins "the top's clk_core registers"]
+}
+
+# Arrival at a pair's registers: the mean of its clock pins, each plus the partition's latency at the
+# pin's transition
 proc pair_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    set pin [get_pins $pin]
+    set total [expr {$total + [late_arrival $pin] + [partition_latency_at $pin] * $::late_derate}]
   }
-  return [expr {$total / [llength $pins] + $::partition_latency * $::late_derate}]
+  return [expr {$total / [llength $pins]}]
 }
 
 # One more buffer between the pins' driver and the pins, at the driver's place. Tree buffers among the
@@ -75,10 +162,10 @@ proc band_root_loads {} {
   return $loads
 }
 
-# Pads that bring each pair nearest the band, given the delay of one pad; adds them under names that
-# start with the prefix, and returns the cells added. Pads are only added, never removed.
+# Pads that bring each pair nearest the top's port registers, given the delay of one pad; adds them under
+# names that start with the prefix, and returns the cells added. Pads are only added, never removed.
 proc pad_taps {pad_delay prefix} {
-  set band [band_mean_arrival]
+  set band [port_mean_arrival]
   set late -1e9
   dict for {tap pins} $::taps {
     set late [expr {max($late, [pair_arrival $pins] - $band)}]
@@ -91,7 +178,8 @@ proc pad_taps {pad_delay prefix} {
       lappend added [delay_pins $loads ${prefix}band_delay_$step]
     }
   }
-  puts [format "Band registers' mean late arrival %.1f ps, root delayed by %d buffers" $band $band_pads]
+  puts [format "Top's port registers' mean arrival %.1f ps (all band registers %.1f), root delayed by %d buffers" \
+    $band [band_mean_arrival] $band_pads]
   set band [expr {$band + $band_pads * $pad_delay}]
   dict for {tap pins} $::taps {
     set before [pair_arrival $pins]

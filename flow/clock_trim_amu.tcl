@@ -1,8 +1,11 @@
 # TAP TRIM ON THE ROUTED TOP
-# The taps were matched to the band on global-route parasitics. Here the routed top is extracted, the
-# pairs are measured against the band again, and where one stands more than half a pad from it, pads are
-# added at its tap (or at the band's root if a pair is late). Only the new cells move; the nets whose
-# pins changed lose their wires and are routed again.
+# The taps were matched to the top's port registers on global-route parasitics. Here the routed top is
+# extracted and each pair is measured against those registers again. Where a pair is early by more than
+# half a pad (about 23.5 ps), pads are added. Then the masters of the pair's own buffers (its tap and
+# pads) are swapped among LVT and RVT buffers of other drives, one at a time, while a swap brings the pair
+# nearer: on T12 the last pad's stage delay ranged from 25.2 ps (BUFx12f) to 43.0 ps (BUFx12 RVT) against
+# 33.2 ps for the LVT BUFx12. A pair still late loses a pad and is swapped again. Only the changed cells
+# move; the nets whose pins changed lose their wires and are routed again.
 set block [ord::get_db_block]
 source $::env(PROJECT_FLOW)/partition_latency.tcl
 source $::env(PROJECT_FLOW)/clock_taps_amu.tcl
@@ -20,11 +23,20 @@ if {[llength $tap_input] != 1} {
 }
 set ::band_root_pin [get_full_name [get_pins -of_objects [get_nets -of_objects $tap_input] -filter "direction == output"]]
 
+# Clock buffers stay LVT or RVT
+set ::trim_masters {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set ::trim_tolerance 1.0
+# A pair later than this after the swaps loses a pad; the swaps then take it back up
+set ::trim_remove_above 6.0
+
 proc measure_taps {label} {
+  set target [port_mean_arrival]
   set band [band_mean_arrival]
   dict for {tap pins} $::taps {
-    puts [format "%s: %s pair at %+.1f ps from the band's mean late arrival %.1f" $label $tap \
-      [expr {[pair_arrival $pins] - $band}] $band]
+    set arrival [pair_arrival $pins]
+    puts [format "%s: %s pair at %+.1f ps from the top's port registers' mean arrival %.1f (%+.1f from all band registers' %.1f)" \
+      $label $tap [expr {$arrival - $target}] $target [expr {$arrival - $band}] $band]
   }
 }
 
@@ -34,17 +46,141 @@ proc extract_for_timing {} {
   write_spef $::env(RESULTS_DIR)/5_2_route_trim.spef
   read_spef $::env(RESULTS_DIR)/5_2_route_trim.spef
 }
+
+# A pair's buffers from its tap to its partition pins: the tap, then each pad that alone drives the next.
+# The pads stand at the tap's place, and the last one drives the long wire to the pins.
+proc tap_chain {tap} {
+  set block [ord::get_db_block]
+  set first {}
+  foreach cell [get_cells ${tap}*] {
+    if {[regexp "^${tap}\[0-9\]*\$" [get_full_name $cell]]} {
+      lappend first [get_full_name $cell]
+    }
+  }
+  if {[llength $first] != 1} {
+    utl::error FLW 947 "expected one cell for $tap, found [llength $first]"
+  }
+  set chain [list [$block findInst [lindex $first 0]]]
+  while 1 {
+    set driver [lindex $chain end]
+    set loads {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      return $chain
+    }
+    lappend chain [lindex $loads 0]
+  }
+}
+
+# Removes a pad between the tap and the last pad: what it drove goes to the net that fed it. Both nets
+# are short, at the tap's place, so the extracted parasitics of the others stay close while the trim
+# measures.
+proc remove_pad {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  $inst setDoNotTouch 0
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $in_net
+      $load setDoNotTouch $held
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $in_net
+}
+
+proc swap_master {inst name} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  $inst setDoNotTouch $held
+}
+
 define_process_corner -ext_model_index 0 X
 extract_for_timing
 measure_taps "Routed"
 
+# Masters of a pair's own buffers, one swap at a time, the one that brings the pair nearest, while
+# one does; returns the pair's offset
+proc fine_trim {tap pins target} {
+  set offset [expr {[pair_arrival $pins] - $target}]
+  set chain [tap_chain $tap]
+  while {abs($offset) > $::trim_tolerance} {
+    set best {}
+    set best_offset $offset
+    foreach inst $chain {
+      set original [[$inst getMaster] getName]
+      foreach master $::trim_masters {
+        if {$master eq $original} {
+          continue
+        }
+        swap_master $inst $master
+        set trial [expr {[pair_arrival $pins] - $target}]
+        if {abs($trial) < abs($best_offset) - 0.2} {
+          set best [list $inst $master]
+          set best_offset $trial
+        }
+      }
+      swap_master $inst $original
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best inst master
+    puts [format "Tap %s: %s from %s to %s, pair at %+.1f ps" $tap [$inst getName] [[$inst getMaster] getName] \
+      $master $best_offset]
+    swap_master $inst $master
+    lappend ::trim_changed [$inst getName]
+    set offset $best_offset
+  }
+  return $offset
+}
+
 global_route -start_incremental
-set added [pad_taps 23.5 trim_]
-if {[llength $added] == 0} {
+set ::trim_changed {}
+set freed_nets {}
+set target [port_mean_arrival]
+dict for {tap pins} $::taps {
+  # Whole pads where a pair is early, then swaps; where a pair stays late, a pad fewer and swaps again
+  set offset [expr {[pair_arrival $pins] - $target}]
+  set step 0
+  while {$offset < -23.5 / 2.0} {
+    set cell [delay_pins $pins trim_${tap}_delay_$step]
+    lappend ::trim_changed [get_full_name $cell]
+    incr step
+    set offset [expr {[pair_arrival $pins] - $target}]
+    puts [format "Tap %s: pad %s added, pair at %+.1f ps" $tap [get_full_name $cell] $offset]
+  }
+  set offset [fine_trim $tap $pins $target]
+  while {$offset > $::trim_remove_above && [llength [tap_chain $tap]] > 1} {
+    set pad [lindex [tap_chain $tap] 1]
+    set name [$pad getName]
+    lappend freed_nets [remove_pad $pad]
+    set ::trim_changed [lsearch -all -inline -not -exact $::trim_changed $name]
+    puts [format "Tap %s: pad %s removed, pair at %+.1f ps" $tap $name [expr {[pair_arrival $pins] - $target}]]
+    set offset [fine_trim $tap $pins $target]
+  }
+  puts [format "Tap %s: pair at %+.1f ps from the top's port registers" $tap $offset]
+}
+set changed $::trim_changed
+set changed [lsort -unique $changed]
+
+if {[llength $changed] == 0 && [llength $freed_nets] == 0} {
   global_route -end_incremental
-  puts "Tap trim: no pad needed"
+  puts "Tap trim: no change"
 } else {
-  # Only the new cells are legalized
+  # Only the changed cells are legalized
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -52,31 +188,36 @@ if {[llength $added] == 0} {
       lappend held $inst
     }
   }
-  foreach cell $added {
-    [$block findInst [get_full_name $cell]] setPlacementStatus PLACED
+  foreach name $changed {
+    [$block findInst $name] setPlacementStatus PLACED
   }
   detailed_placement
   foreach inst $held {
-    $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  # Every net on a new cell is routed again
-  set rerouted 0
-  foreach cell $added {
-    foreach iterm [[$block findInst [get_full_name $cell]] getITerms] {
+  # Every net on a changed cell, and each net that took over a removed pad's loads, is routed again
+  set nets $freed_nets
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
+    }
+  }
+  set rerouted 0
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  puts "Tap trim: [llength $added] pads added, $rerouted wires routed again"
+  puts "Tap trim: [llength $changed] cells added or swapped, [llength $freed_nets] pads removed, $rerouted wires routed again"
   extract_for_timing
   measure_taps "Trimmed"
 }

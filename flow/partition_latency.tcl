@@ -1,21 +1,54 @@
 # PARTITION CLOCK LATENCY
 # The partition's slow timing view carries its own tree, clock pin to registers, as its earliest and latest
-# clock tree paths. The top balances against the middle of the two: on the routed partition the middle of
-# the first table entries was 241.0 ps, and the mean arrival at the registers on its ports 240.7 ps, where
-# the latest alone (258 ps) had left the partitions' registers about 17 ps late in flat timing.
+# clock tree paths, tabled against the transition at its clock pin. The top balances against the middle of
+# the two at the transition that the pin sees: on the routed partition the middle at no transition was
+# 241.0 ps, and the mean arrival at the registers on its ports 240.7 ps, where the latest alone (258 ps) had
+# left the partitions' registers about 17 ps late in flat timing. At the top the pins see 20 to 40 ps of
+# transition, which adds 6 to 12 ps; taken at no transition, the taps left the pairs' port registers 8 to
+# 11 ps later in flat timing than the trim had judged them on T12.
 set view [open $::env(PARTITION_SLOW_VIEW)]
 set text [read $view]
 close $view
-set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*(?:index_1\([^)]*\);\s*)?values\("([-0-9.eE]+)}
+regexp {time_unit : "1([a-z]+)"} $text -> view_unit
+set view_scale [expr {$view_unit eq "ns" ? 1000.0 : 1.0}]
+set ::template_pattern {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"\)}
+set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*(?:index_1\(([^)]*)\);\s*)?values\("([^"]*)"}
 foreach kind {min max} {
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> latency($kind)]} {
+  if {![regexp [string map [list KIND $kind] $pattern] $text -> template index values]} {
     utl::error FLW 941 "no ${kind} clock tree path in $::env(PARTITION_SLOW_VIEW)"
   }
+  if {$index eq ""} {
+    if {![regexp [string map [list TEMPLATE $template] $::template_pattern] $text -> index]} {
+      utl::error FLW 948 "no index of template $template in $::env(PARTITION_SLOW_VIEW)"
+    }
+  }
+  set index [string trim $index {"}]
+  set ::partition_slews($kind) {}
+  set ::partition_delays($kind) {}
+  foreach slew [split $index ,] delay [split $values ,] {
+    lappend ::partition_slews($kind) [expr {$slew * $view_scale}]
+    lappend ::partition_delays($kind) [expr {$delay * $view_scale}]
+  }
 }
-regexp {time_unit : "1([a-z]+)"} $text -> view_unit
-set ::partition_latency [expr {($latency(min) + $latency(max)) / 2.0}]
-if {$view_unit eq "ns"} {
-  set ::partition_latency [expr {$::partition_latency * 1000.0}]
+set ::partition_latency [expr {([lindex $::partition_delays(min) 0] + [lindex $::partition_delays(max) 0]) / 2.0}]
+puts [format "Partition clock latency %.1f ps at no transition, the middle of %.2f and %.2f in the view" \
+  $::partition_latency [lindex $::partition_delays(min) 0] [lindex $::partition_delays(max) 0]]
+
+# The view's earliest or latest tree path at a transition in ps, linear between the table's points
+proc partition_tree_path {kind slew} {
+  set slews $::partition_slews($kind)
+  set delays $::partition_delays($kind)
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set x0 [lindex $slews [expr {$i - 1}]]
+  set x1 [lindex $slews $i]
+  set y0 [lindex $delays [expr {$i - 1}]]
+  set y1 [lindex $delays $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
-puts [format "Partition clock latency %.1f ps, the middle of %s and %s in the view" $::partition_latency \
-  $latency(min) $latency(max)]
+
+# The middle of the earliest and latest path at the pin's late transition (the slow corner's, in a
+# session that holds the fast corner too)
+proc partition_latency_at {pin} {
+  set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+  return [expr {([partition_tree_path min $slew] + [partition_tree_path max $slew]) / 2.0}]
+}
