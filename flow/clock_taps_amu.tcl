@@ -1,14 +1,14 @@
 # PARTITION TAPS AGAINST THE TOP'S PORT REGISTERS
-# Shared by the tree step and the routed tap trim. The partitions' registers should see the same clock as
-# the top's registers on the top's ports and on the partition pins, the group that the port-register skew
+# Shared by the tree step and the routed tap trim. The partitions' registers should see the clock of the
+# top's registers on the top's ports and on the partition pins, the group that the port-register skew
 # limit judges across the hierarchy. Both sides are taken at the slow corner's late arrival: the top's as
-# the mean of those registers' clock pins, a partition as its clock pin plus its own latency times the
-# constraints' late derate. The latency is the middle of the view's earliest and latest clock tree path at
-# the transition that the pin sees (the partition's port registers alone have a mean of 241.9 ps against
-# the view's 241.0 at no transition). On T12, latency taken at no transition had judged the pairs 8 to 11
-# ps earlier against the top's port registers than flat timing found them; at the pins' transition the
-# estimate came within 1 to 3 ps of flat timing. A tap is delayed by buffers at its own place; if a pair
-# comes late, the band's root is delayed instead.
+# the mean of those registers' clock pins plus an aim (see port_target_arrival), a partition as its clock
+# pin plus its own latency times the constraints' late derate. The latency is the middle of the view's
+# earliest and latest clock tree path at the transition that the pin sees (the partition's port registers
+# alone have a mean of 241.9 ps against the view's 241.0 at no transition). On T12, latency taken at no
+# transition had judged the pairs 8 to 11 ps earlier against the top's port registers than flat timing
+# found them. A tap is delayed by buffers at its own place; if a pair comes late, the band's root is
+# delayed instead.
 set ::late_derate 1.05
 set ::pad_cell BUFx12_ASAP7_75t_L
 set ::taps [dict create \
@@ -100,6 +100,22 @@ proc mean_arrival {pins what} {
   return [expr {$total / $count}]
 }
 
+# Where the pairs are aimed, after the top's port registers' mean arrival. Those registers spread over
+# 51.6 ps of the 60 ps that the limit allows the whole group (T13, flat timing at SS: 615.8 to 667.4 ps
+# about a mean of 639.4, the latest on the crossbar). With the partitions' port registers (642 in each,
+# spread -5 to +20 ps about their own mean) the group stays furthest inside the limit when the partitions'
+# mean lies about 5 ps after the top's, which puts the group's mean at the middle of the top's spread.
+# On T13 the pairs were matched to the top's mean by the views, and flat timing found them 3.7 to 5.6 ps
+# earlier than the views had (the views lump the partition's clock wire at its pin); the group's latest
+# register then stood +30.0 ps from the group's mean. The aim is the sum, 9.5 ps, at the slow corner.
+# Both figures come from one layout: a layout whose port registers spread otherwise needs its own
+# (make port-skew shows it).
+set ::pair_aim_after_mean 9.5
+
+proc port_target_arrival {} {
+  return [expr {[port_mean_arrival] + $::pair_aim_after_mean}]
+}
+
 proc port_mean_arrival {} {
   return [mean_arrival [port_register_clock_pins] "the top's port registers"]
 }
@@ -165,7 +181,7 @@ proc band_root_loads {} {
 # Pads that bring each pair nearest the top's port registers, given the delay of one pad; adds them under
 # names that start with the prefix, and returns the cells added. Pads are only added, never removed.
 proc pad_taps {pad_delay prefix} {
-  set band [port_mean_arrival]
+  set band [port_target_arrival]
   set late -1e9
   dict for {tap pins} $::taps {
     set late [expr {max($late, [pair_arrival $pins] - $band)}]
@@ -178,8 +194,8 @@ proc pad_taps {pad_delay prefix} {
       lappend added [delay_pins $loads ${prefix}band_delay_$step]
     }
   }
-  puts [format "Top's port registers' mean arrival %.1f ps (all band registers %.1f), root delayed by %d buffers" \
-    $band [band_mean_arrival] $band_pads]
+  puts [format "Pairs aimed at %.1f ps, %.1f after the top's port registers' mean (all band registers' mean %.1f), root delayed by %d buffers" \
+    $band $::pair_aim_after_mean [band_mean_arrival] $band_pads]
   set band [expr {$band + $band_pads * $pad_delay}]
   dict for {tap pins} $::taps {
     set before [pair_arrival $pins]

@@ -1,6 +1,6 @@
 # TAP TRIM ON THE ROUTED TOP
 # The taps were matched to the top's port registers on global-route parasitics. Here the routed top is
-# extracted and each pair is measured against those registers again. Where a pair is early by more than
+# extracted and each pair is measured against the aim after those registers' mean again. Where a pair is early by more than
 # half a pad (about 23.5 ps), pads are added. Then the masters of the pair's own buffers (its tap and
 # pads) are swapped among LVT and RVT buffers of other drives, one at a time, while a swap brings the pair
 # nearer: on T12 the last pad's stage delay ranged from 25.2 ps (BUFx12f) to 43.0 ps (BUFx12 RVT) against
@@ -31,12 +31,13 @@ set ::trim_tolerance 1.0
 set ::trim_remove_above 6.0
 
 proc measure_taps {label} {
-  set target [port_mean_arrival]
+  set target [port_target_arrival]
+  set mean [port_mean_arrival]
   set band [band_mean_arrival]
   dict for {tap pins} $::taps {
     set arrival [pair_arrival $pins]
-    puts [format "%s: %s pair at %+.1f ps from the top's port registers' mean arrival %.1f (%+.1f from all band registers' %.1f)" \
-      $label $tap [expr {$arrival - $target}] $target [expr {$arrival - $band}] $band]
+    puts [format "%s: %s pair at %+.1f ps from the aim %.1f (%+.1f from the top's port registers' mean %.1f, %+.1f from all band registers' %.1f)" \
+      $label $tap [expr {$arrival - $target}] $target [expr {$arrival - $mean}] $mean [expr {$arrival - $band}] $band]
   }
 }
 
@@ -150,7 +151,7 @@ proc fine_trim {tap pins target} {
 global_route -start_incremental
 set ::trim_changed {}
 set freed_nets {}
-set target [port_mean_arrival]
+set target [port_target_arrival]
 dict for {tap pins} $::taps {
   # Whole pads where a pair is early, then swaps; where a pair stays late, a pad fewer and swaps again
   set offset [expr {[pair_arrival $pins] - $target}]
@@ -171,7 +172,7 @@ dict for {tap pins} $::taps {
     puts [format "Tap %s: pad %s removed, pair at %+.1f ps" $tap $name [expr {[pair_arrival $pins] - $target}]]
     set offset [fine_trim $tap $pins $target]
   }
-  puts [format "Tap %s: pair at %+.1f ps from the top's port registers" $tap $offset]
+  puts [format "Tap %s: pair at %+.1f ps from the aim" $tap $offset]
 }
 set changed $::trim_changed
 set changed [lsort -unique $changed]
