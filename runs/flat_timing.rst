@@ -89,3 +89,29 @@ the mean of all of the top's registers, while the top's port registers, which th
 judges, arrive about 9 ps before the partitions' upper pair in flat timing. Next: trim against
 the port registers' mean, and let the trim take back a tree-step pad or use a pad of about half
 the delay. Listed in ``signoff/pending`` as ``port_skew_amu``.
+
+Fourth run: layouts P3 and T14
+------------------------------
+
+``make flat-timing`` and ``make port-skew`` on P3 (netlist and parasitics from its whole run
+S5) and on the top's layout T14, whose taps are aimed after the top's port registers
+(``top_route.rst``, T13 and T14).
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +76.1       +99.8 / +83.5           +31.4      +31.4 / +31.4
+func FF             +308.7      +292.4 / +319.3         +9.7       +12.4 / +9.5
+shift SS            +461.1      +5532.6 / +461.1        +31.4      +31.4 / +31.4
+shift FF            +817.0      +5726.1 / +817.0        +9.7       +12.4 / +8.2
+==================  ==========  ======================  =========  ======================
+
+Both checks pass. The flat port group (5,837 registers) lies within -25.7 / +25.9 ps of its
+mean of 641.5 ps at SS and -18.5 / +23.6 ps at FF, in both modes. By instance at SS, the port
+registers' means are 639.4 ps for the top and 643.2 to 645.1 ps for the four partitions (T12:
+644.2, and 652.3 to 663.6). The top's own port registers now bound the group at both ends
+(615.8 and 667.4 ps); the top alone, on its ports only, reaches +28.5 ps at SS.
+
+Between the third and fourth runs, the flat func sessions on T13 (taps aimed at the top's port
+registers' mean) put the partitions 3.7 to 5.6 ps before the top's port registers and the group
+at -21.6 / +30.0 ps (the latest on the crossbar); that run was stopped after those sessions.

@@ -30,6 +30,11 @@ T11    scan chains run one clock gate's flops after another                   ho
 T12    top mesh: M8 and M9 straps of 1.8 um every 5.6 um, M7 every 10.8 um    drop estimate with the partitions'  +78.0
                                                                               power 1.60% VDD, 1.55% VSS (T11
                                                                               on the same count: 2.92%), 0 DRC
+T13    taps aimed at the top's port registers, the partition latency read    routed pairs +22.2 and +13.0 ps     +78.0
+       at each clock pin's transition; the trim swaps the pairs' own          from those registers' mean, +1.1
+       buffers among drives and can take a pad out                           and +0.6 after the trim, 0 DRC
+T14    pairs aimed 9.5 ps after the top's port registers' mean                +10.8 and +10.2 ps after the mean   +78.0
+                                                                              after the trim, 0 DRC
 =====  =====================================================================  ==================================  ============
 
 At T9 the 17,928 core registers are clocked 714.0 to 735.7 ps after the clock pin at SS, the
@@ -93,3 +98,37 @@ hazard ways' supply pins are the worst points. Hold repair inserted 5,196 buffer
 and 4,334 after global routing (T11: 4,950 and 1,717); the cause of the rise after global routing
 was not traced.
 
+
+T13: on T12 the port-register check across the hierarchy failed by 1.2 ps on the lower
+partitions' registers. The taps had been matched to the mean of all the top's core registers,
+while the check groups the top's registers on its ports and on the partition pins (3,269 of
+them) with the partitions' port registers, and the partition latency had been taken from its
+view at no transition at the clock pin, where the routed pins see 43 to 53 ps at SS; the view
+adds 13 to 15 ps there. The tree step and the routed trim now find the top's port registers as
+the flat check does and read the view's latency at each pin's transition. The trim, which could
+only add whole pads of about 23.5 ps, now also swaps the pairs' own tap and pad buffers among
+LVT and RVT buffers of other drives (a pad's stage ranged from 25.2 ps as BUFx12f to 43.0 ps as
+an RVT BUFx12, against 33.2 ps as the LVT BUFx12), and takes a pad out where a pair stays late.
+Tree and routing up to the trim are those of T12. The first attempt at T13 read the pins'
+early arrival in the flow's session, which holds the fast corner too, so the early arrival was
+the fast one: the tree step then delayed the band's root by two pads and left the upper pair
+44.5 ps late; it was rebuilt with late arrivals only.
+
+In flat timing (func, SS) T13's partitions came 3.7 to 5.6 ps before the top's port registers,
+while the views had judged them 0.6 and 1.1 ps after: the views lump the partition's clock wire
+at its pin. The group then reached +30.0 ps from its mean (limit 30) on the top's own crossbar
+registers: the top's port registers alone spread from 615.8 to 667.4 ps (mean 639.4). Flat
+timing was stopped after its func sessions, and only these figures were read from it.
+
+T14: the group stays furthest inside the limit when the partitions' port registers lie about
+5 ps after the top's, which puts the group's mean in the middle of the top's own spread. With
+the views' offset from flat timing, the pairs are aimed 9.5 ps after the top's port registers'
+mean in the views' terms. Both figures come from T13; another layout needs its own (the
+port-register check shows it).
+
+Hold repair on T12 to T14 inserted 5,196 buffers after the tree and 4,334 after global routing.
+Of the 4,334, following each buffer to the pin that its chain ends on: 2,921 end on data pins of
+crossbar registers, 285 on crossbar scan inputs, 295 on data pins of ingress registers, 160 on
+the expansion unit's scan inputs, and the rest on other units' pins and on logic between
+chains. Where the chains start, and why global routing added more of them than on T11 (1,717),
+was not traced.
