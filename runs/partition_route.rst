@@ -93,3 +93,24 @@ IR drop                           1.26 mV (0.18%)
 ================================  ==========
 
 The figures stand in ``runs/signoff.csv``, written by the command.
+
+Sign-off run 4 (layout P3, S5 in the table)
+-------------------------------------------
+
+The GDS that S3 judged had been streamed again after that run, and the stream writes its date
+into the file, so the top's ``levels`` check found no partition run on the GDS that it holds.
+The GDS step now clears the stream dates (``flow/gds_no_dates.py``; two streams of P3 compare
+equal byte for byte), and ``signoff run signoff/amu_collect.toml -j 4 --record --out
+build/signoff_full/amu_collect`` ran whole on that GDS at commit 0fdcff8, beside the top's
+layout runs and flat timing: 1 h 26 min. Report summary (groups in the order printed)::
+
+    PASS  lock, size, structure, design, placement, lvs, equiv, parasitics, electrical,
+          slack (36 of 36), corners, bench (14 of 14), grid, crossings, routing, rtl, macros,
+          power, coverage, exceptions, constrained, clocks, sdc, ir, gatesim, drc, mutants, goals
+    N/A   rebuilt, frozen, antenna, levels, faults, record
+    SIGNOFF PASS amu_collect: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals S3's: setup func SS / TT / FF +99.8 / +247.8 / +292.4 ps, hold func SS / TT
+/ FF +31.4 / +20.3 / +12.4 ps, setup shift SS +5,532 ps, clock pin slew 57.96 ps, clock skew
+23.1 ps, port register skew 18.7 ps, mutants 93.3% and 95.0%, power 41.5 mW, IR drop 1.26 mV
+(0.18%). The command wrote the same 19 figures to ``runs/signoff.csv``.

@@ -23,6 +23,7 @@ T10    amu          routed          01abe49      +56.9     0       --        non
 T11    amu          routed          8af018c      +57.0     0       --        none      0      --
 T12    amu          routed          032a085      +78.0     0       --        none      0      --
 S4     amu          sign-off        032a085      +88.5     0       +7.4      --        0      --
+S5     amu_collect  sign-off        0fdcff8      +99.8     0       +12.4     --        0      --
 T13    amu          routed          299df32      +78.0     0       --        none      0      --
 T14    amu          routed          73b3129      +78.0     0       --        none      0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
@@ -42,8 +43,8 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 3 (S2 and S3 in
-  the table); S3 is SIGNOFF PASS.
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 4 (S2, S3 and S5
+  in the table); S3 and S5 are SIGNOFF PASS, S5 on the GDS streamed without dates.
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   and whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels).
