@@ -26,6 +26,7 @@ S4     amu          sign-off        032a085      +88.5     0       +7.4      -- 
 S5     amu_collect  sign-off        0fdcff8      +99.8     0       +12.4     --        0      --
 T13    amu          routed          299df32      +78.0     0       --        none      0      --
 T14    amu          routed          73b3129      +78.0     0       --        none      0      --
+S6     amu          sign-off        f3b3d6c      +88.5     0       +7.4      --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -47,6 +48,7 @@ Records
   in the table); S3 and S5 are SIGNOFF PASS, S5 on the GDS streamed without dates.
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
-  and whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels).
+  whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
+  on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error).
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 

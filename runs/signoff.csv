@@ -6,7 +6,7 @@ amu,bench_response_path_edges,3
 amu,bench_responses_per_kcycle,4000
 amu,bench_responses_spread_per_kcycle,3200
 amu,bench_writeback_latency_cycles,6
-amu,cell_area_um2,12733.3
+amu,cell_area_um2,12733.6
 amu,core_area_um2,172680
 amu,die_area_um2,176388
 amu,excepted_endpoints,628

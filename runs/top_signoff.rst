@@ -109,3 +109,36 @@ Diagnosis:
   top's next run.
 * Not judged by the command at the top: the static drop, and the partitions' insides (their
   own run S3).
+
+Layout T14, whole run 5
+-----------------------
+
+``signoff run signoff/amu.toml -j 4 --record --out build/signoff_full/amu`` (signoff 1.6d) on
+layout T14 at commit f3b3d6c (with the partition's run S5 on the GDS streamed without dates),
+alone on the machine with the swap: 2 h 55 min. Verdict: SIGNOFF OPEN, 27 groups passed, power
+and ir open on their pending rows. Times in seconds from the start::
+
+    PASS  lock, size, structure, placement, design, equiv (960), crossings, grid (1120),
+          parasitics, electrical, slack 42 of 42 (1609), corners, lvs (1980), coverage (4299),
+          rtl, macros 15 of 15, bench 15 of 15 (5198), routing, gatesim 22 of 22 (5946),
+          exceptions, constrained, clocks 16 of 16, sdc (6007), mutants (8637), drc 3 of 3
+          (10495), levels, goals
+    OPEN  power        error run: power.macro_mw: fakeram7_256x32 must be a macro of the layout, with a power above zero
+    OPEN  ir           (the same error)
+    N/A   frozen, rebuilt, antenna, faults, record
+    SIGNOFF OPEN amu (not signed off): 27 passed; open: power, ir
+
+Slack equals S4's at every mode and corner to within 0.1 ps (setup func SS / TT / FF +88.5 / +250.7 / +321.0 ps,
+hold func SS / TT / FF +31.2 / +17.1 / +7.4 ps, setup shift SS / TT / FF +481.2 / +700.4 /
++824.7 ps, hold shift as func); T14 differs from T12 only in the tap and pad buffers that feed
+the partition clock pins. Clock latency 639.8 ps, skew 49.9 ps, slew 32.6 ps,
+port skew 31.6 ps (the command's port item passes), 80,064 placed cells, line and branch
+coverage 99.8% and 99.7%, mutants 90.0% and 85.0% (control), 0 DRC violations, 242,042 cells
+over all levels.
+
+Diagnosis:
+
+* levels now passes: the partition's run S5 judged the GDS that the top holds.
+* power and ir: unchanged from S4 (``signoff/pending``, tool rows). ``make check-ir`` stands
+  in: 1.60% on VDD and 1.55% on VSS at the slow corner on T14 (the grid and placement are
+  T12's), against the top's 2.0% share.
