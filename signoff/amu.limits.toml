@@ -12,7 +12,6 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x34 = 1.5
-macro_mw.fakeram7_256x32 = 1.5
 
 [[timing.clock]]
 name = ["clk_core"]
@@ -87,3 +86,7 @@ min = 950
 [[goal]]
 figure = "bench_responses_per_kcycle"
 min = 3800
+
+[[goal]]
+figure = "die_area_um2"
+max = 176400

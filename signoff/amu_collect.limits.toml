@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_max_writeback_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 20700
