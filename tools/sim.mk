@@ -1,6 +1,7 @@
 SIM_4STATE_DIR = $(BUILD)/bench/four_state
 
-# Short four-state run from unknown flops: no control output may be unknown once reset has acted
+# Short four-state run from unknown flops: no control output may be unknown once reset has acted. The simulator
+# may close its log with a count of repeated warnings, which is passed over when the last line is read.
 .PHONY: sim-4state
 sim-4state:
 	mkdir -p $(SIM_4STATE_DIR)
@@ -9,5 +10,5 @@ sim-4state:
 	  +test=xcheck +idle_x +period_ns=$(BENCH_PERIOD_NS) > $(SIM_4STATE_DIR)/run.log 2>&1 \
 	  || { tail -20 $(SIM_4STATE_DIR)/run.log; exit 1; }
 	@grep '^ERROR' $(SIM_4STATE_DIR)/run.log | head -5 || true
-	@tail -1 $(SIM_4STATE_DIR)/run.log
-	@test "$$(tail -1 $(SIM_4STATE_DIR)/run.log)" = "BENCH PASS"
+	@grep -v '^poppy: warning' $(SIM_4STATE_DIR)/run.log | tail -1
+	@test "$$(grep -v '^poppy: warning' $(SIM_4STATE_DIR)/run.log | tail -1)" = "BENCH PASS"
