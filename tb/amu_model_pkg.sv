@@ -109,6 +109,32 @@ package amu_model_pkg;
     return (32'd1 << bits) - 32'd1;
   endfunction
 
+  // MEMBER WORDS
+  // A member word is named by its port and its member address (bits 47:5)
+  typedef logic [46:0] member_key_t;
+
+  function automatic member_key_t member_key(logic [3:0] port, logic [42:0] address);
+    return {port, address};
+  endfunction
+
+  // Member memory as the neighbors hold it: a 256-bit word per member address on each
+  // port, and a copy of the lane formats loaded with the block's. A request updates its
+  // word lane by lane as the partition combines, with the stored word as the accumulated
+  // value and the operand as the arrival, and answers with the old word.
+  class members_c;
+    logic [255:0] stored [member_key_t];
+    logic [15:0] formats [FORMATS];
+
+    function automatic logic [255:0] apply(logic [319:0] flit);
+      member_key_t key;
+      logic [255:0] old;
+      key = member_key(flit[MREQ_PORT_LSB +: 4], flit[MREQ_ADDRESS_LSB +: 43]);
+      old = stored[key];
+      stored[key] = combine(old, flit[255:0], flit[MREQ_OPCODE_LSB +: 2], formats[flit[MREQ_FORMAT_LSB +: 3]]);
+      return old;
+    endfunction
+  endclass
+
   // GROUP ENTRY
   typedef struct {
     int entry;
@@ -140,6 +166,8 @@ package amu_model_pkg;
     logic [15:0] codes;
     member_t members[$];
     int next_member;
+    member_key_t fetch_key;
+    logic [255:0] result;
     int tag;
     int way;
     bit generation;
@@ -217,6 +245,7 @@ package amu_model_pkg;
     bit group_loaded [256];
     logic [15:0] formats [8];
     bit format_loaded [8];
+    logic [255:0] member_words [member_key_t];    // every member word as it must now stand
     bit generation;
     int last_partition;
 
@@ -450,9 +479,52 @@ package amu_model_pkg;
       end
       if (flit[319] != 1'b0) fail("member request reserved bit set");
       if (atomic.next_member == 0) atomic.first_request_edge = edge_number;
+      atomic.fetch_key = member_key(member.port, address);
       atomic.next_member++;
       if (atomic.next_member == atomic.members.size()) void'(expanding.pop_front());
       return atomic;
+    endfunction
+
+    // MEMBER WORDS
+    // The member must return the word that the model holds for the expected request. The
+    // word then takes the atomic as its header gave it.
+    function automatic void member_fetched(atomic_c atomic, logic [255:0] value);
+      member_key_t key;
+      key = atomic.fetch_key;
+      if (!member_words.exists(key)) begin
+        fail($sformatf("member word at port %0d address %h fetched before it was set, for context %h",
+                       key[46:43], key[42:0], atomic.context_id));
+        return;
+      end
+      if (value != member_words[key]) begin
+        fail($sformatf("member at port %0d address %h returned %h, expected %h for context %h",
+                       key[46:43], key[42:0], value, member_words[key], atomic.context_id));
+      end
+      member_words[key] = combine(member_words[key], atomic.operand, atomic.opcode[1:0], atomic.codes);
+    endfunction
+
+    // Every member word after the traffic; returns the number of words compared
+    function automatic int check_members(members_c members);
+      int compared;
+      compared = 0;
+      foreach (member_words[key]) begin
+        if (error_count >= error_limit) break;
+        compared++;
+        if (members.stored[key] != member_words[key]) begin
+          fail($sformatf("member word at port %0d address %h holds %h, expected %h",
+                         key[46:43], key[42:0], members.stored[key], member_words[key]));
+        end
+      end
+      return compared;
+    endfunction
+
+    // The member words of a group at a byte address, in entry order
+    function automatic void group_member_keys(int group, logic [47:0] address, output member_key_t keys[$]);
+      keys.delete();
+      for (int entry = 0; entry < MEMBERS; entry++) begin
+        if (!group_table[group][entry][15]) continue;
+        keys.push_back(member_key(group_table[group][entry][14:11], address[47:5] + {32'b0, group_table[group][entry][10:0]}));
+      end
     endfunction
 
     // COMPLETION
@@ -474,6 +546,7 @@ package amu_model_pkg;
       by_context.delete(context_id);
       atomic.completed = 1;
       atomic.completion_edge = edge_number;
+      atomic.result = flit[255:0];
       if (status != atomic.status) begin
         fail($sformatf("completion status %0d, expected %0d for context %h", status, atomic.status, context_id));
         return;

@@ -91,9 +91,20 @@ module amu_tb;
     .scan_out(scan_out)
   );
 
-  // REFERENCE MODEL
+  // REFERENCE MODEL AND MEMBERS
   amu_model model;
-  initial model = new();
+  members_c members;
+
+  initial begin
+    model = new();
+    members = new();
+  end
+
+  // Sets a member word directly, at the member and in the model
+  function automatic void preset_member(member_key_t key, logic [255:0] value);
+    members.stored[key] = value;
+    model.member_words[key] = value;
+  endfunction
 
   // NEIGHBOR LINKS: 0 ingress, 1 member requests, 2 completions, 3..6 response links
   localparam int LINK_REQ = 0;
@@ -301,6 +312,7 @@ module amu_tb;
   function automatic void sample_member_request();
     amu_model_pkg::atomic_c atomic;
     pending_c pending;
+    member_key_t key;
     if (mreq_valid !== 1'b1) return;
     if (neighbor_reset[LINK_MREQ]) begin
       if (!core_pin_low || now >= core_fall_edge + 8) fail("member request sent to a link end in reset");
@@ -319,7 +331,12 @@ module amu_tb;
     pending = new();
     pending.serial = pending_serial++;
     pending.atomic = atomic;
-    pending.value = atomic.member_value();
+
+    // a word not touched before starts near the atomic's base
+    key = member_key(mreq_flit[MREQ_PORT_LSB +: 4], mreq_flit[MREQ_ADDRESS_LSB +: 43]);
+    if (!members.stored.exists(key)) preset_member(key, atomic.member_value());
+    pending.value = members.apply(mreq_flit);
+    model.member_fetched(atomic, pending.value);
     pending.flit = {$urandom, 256'b0};
     pending.flit[287:267] = $urandom;
     pending.flit[255:0] = pending.value;

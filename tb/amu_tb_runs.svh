@@ -130,6 +130,7 @@
     if (status != RING_OK) fail($sformatf("lane format write %0d answered with status %0d", index, status));
     model.formats[index] = codes;
     model.format_loaded[index] = 1;
+    members.formats[index] = codes;
   endtask
 
   // Common formats: 0 unsigned, 1 signed, 2 float, 3 mixed with keep-first lanes
@@ -195,11 +196,16 @@
     return header;
   endfunction
 
-  task automatic send_atomic(logic [3:0] opcode, logic [2:0] format, logic [11:0] group, logic [47:0] address,
-                             output logic [15:0] context_id);
+  task automatic send_operand(logic [3:0] opcode, logic [2:0] format, logic [11:0] group, logic [47:0] address,
+                              logic [255:0] operand, output logic [15:0] context_id);
     context_id = new_context();
     ingress_queue.push_back(make_header(opcode, format, group, address, context_id));
-    ingress_queue.push_back(random_value());
+    ingress_queue.push_back(operand);
+  endtask
+
+  task automatic send_atomic(logic [3:0] opcode, logic [2:0] format, logic [11:0] group, logic [47:0] address,
+                             output logic [15:0] context_id);
+    send_operand(opcode, format, group, address, random_value(), context_id);
   endtask
 
   function automatic logic [47:0] random_address();
@@ -333,12 +339,14 @@
   endtask
 
   task automatic finish_run();
+    int words;
     drain();
     check_link_credits();
     check_counters();
     if (held.size() != 0) fail($sformatf("%0d held responses never released", held.size()));
-    $display("run %s: %0d atomics, %0d member requests, %0d responses, %0d stale, %0d completions, %0d edges",
-             test, model.serial, mreq_count, responses_sent, stale_sent, cpl_count, amu_bench_pkg::edge_number);
+    words = model.check_members(members);
+    $display("run %s: %0d atomics, %0d member requests, %0d responses, %0d stale, %0d completions, %0d member words, %0d edges",
+             test, model.serial, mreq_count, responses_sent, stale_sent, cpl_count, words, amu_bench_pkg::edge_number);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -402,6 +410,7 @@
       "hazard": run_hazard();
       "malformed": run_malformed();
       "resets": run_resets();
+      "lanes": run_lanes();
       "xcheck": run_xcheck();
       default: fail($sformatf("unknown run %s", test));
     endcase

@@ -359,8 +359,8 @@
   // Atomics to one set alternate between the two partitions that the set reaches, so
   // every second atomic reopens the same tag. Formats go 3, 3, 5, 5, ..., so each reopen
   // takes the lane codes opposite to the last open of that tag (format 5 is format 3
-  // with every lane code inverted). The member values make each pair of opposite codes
-  // give a different result: unsigned against keep first, signed against float32.
+  // with every lane code inverted). The member words are set so that each pair of opposite
+  // codes gives a different result: unsigned against keep first, signed against float32.
   localparam logic [31:0] LANE_HALF = 32'hbf00_0000;     // -0.5
   localparam logic [31:0] LANE_ONE = 32'hbf80_0000;      // -1.0
 
@@ -378,12 +378,17 @@
         logic [3:0] opcode;
         logic [2:0] format;
         logic [15:0] context_id;
+        logic [47:0] address;
+        member_key_t keys[$];
         amu_model_pkg::atomic_c atomic;
         longint base;
         int gap;
         opcode = pick(0, 1);
         format = (step / 2) % 2 == 0 ? 3'd3 : 3'd5;
-        send_atomic(opcode, format, GROUP_3, address_in_set(set), context_id);
+        address = address_in_set(set);
+        model.group_member_keys(GROUP_3, address, keys);
+        foreach (keys[i]) preset_member(keys[i], {LANES{(i % 2 == 0) == (opcode == OP_MAX[3:0]) ? LANE_HALF : LANE_ONE}});
+        send_atomic(opcode, format, GROUP_3, address, context_id);
         wait_allocated(context_id, atomic);
         if (atomic == null) return;
         wait_expanded(atomic);
@@ -393,12 +398,6 @@
         end
         format_of_tag[atomic.tag] = format;
         take_held(atomic, taken);
-        foreach (taken[i]) begin
-          logic [31:0] lane;
-          lane = (i % 2 == 0) == (opcode == OP_MAX[3:0]) ? LANE_HALF : LANE_ONE;
-          taken[i].value = {LANES{lane}};
-          taken[i].flit[255:0] = taken[i].value;
-        end
         gap = pick(1, 8);
         base = amu_bench_pkg::edge_number + 2;
         foreach (taken[i]) release_one(taken[i], round % 4, base + gap * i);
@@ -1498,6 +1497,128 @@
     end
     drain();
     both_resets_generation_zero();
+  endtask
+
+  // LANE FORMATS AT THE MEMBERS
+  // Two members of one group take the same address on ports 3 and 9. Word A holds
+  // 0xffffffff in every lane and word B holds 5. As signed 0xffffffff is -1, and as float32
+  // it is -NaN, the smallest of both orders, but as unsigned it is the largest, so a min or
+  // max keeps a different lane in an unsigned lane than in the others.
+  localparam int GROUP_PAIR = 240;
+  localparam int GROUP_NEAR = 241;
+  localparam logic [31:0] LANE_ONES = 32'hffff_ffff;
+  localparam logic [31:0] LANE_FIVE = 32'd5;
+
+  // The lane kept from 0xffffffff and 5, written out apart from the reference model
+  function automatic logic [31:0] ones_or_five(logic [1:0] code, logic [3:0] opcode, logic [31:0] kept, logic [31:0] arrived);
+    logic [31:0] smaller;
+    if (code == LANE_KEEP || opcode == OP_FIRST || kept == arrived) return kept;
+    smaller = code == LANE_UNSIGNED ? LANE_FIVE : LANE_ONES;
+    if (opcode == OP_MIN) return smaller;
+    return smaller == LANE_FIVE ? LANE_ONES : LANE_FIVE;
+  endfunction
+
+  function automatic logic [255:0] ones_or_five_word(logic [15:0] codes, logic [3:0] opcode, logic [255:0] kept,
+                                                     logic [255:0] arrived);
+    logic [255:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[32*lane +: 32] = ones_or_five(codes[2*lane +: 2], opcode, kept[32*lane +: 32], arrived[32*lane +: 32]);
+    end
+    return word;
+  endfunction
+
+  // One atomic on the pair: both member words after the requests, then the result with
+  // the response of word A or of word B arriving first
+  task automatic ones_against_five(logic [3:0] opcode, logic [2:0] format, logic [31:0] operand_lane, bit five_first);
+    member_key_t keys[$];
+    logic [47:0] address;
+    logic [15:0] context_id;
+    logic [255:0] old_word [2];
+    logic [255:0] operand;
+    logic [255:0] expected;
+    amu_model_pkg::atomic_c atomic;
+    pending_c taken[$];
+    int link;
+    address = random_address();
+    model.group_member_keys(GROUP_PAIR, address, keys);
+    old_word[0] = {LANES{LANE_ONES}};
+    old_word[1] = {LANES{LANE_FIVE}};
+    operand = {LANES{operand_lane}};
+    preset_member(keys[0], old_word[0]);
+    preset_member(keys[1], old_word[1]);
+    send_operand(opcode, format, GROUP_PAIR, address, operand, context_id);
+    wait_allocated(context_id, atomic);
+    if (atomic == null) return;
+    wait_expanded(atomic);
+    for (int i = 0; i < 2; i++) begin
+      expected = ones_or_five_word(model.formats[format], opcode, old_word[i], operand);
+      if (members.stored[keys[i]] != expected) begin
+        fail($sformatf("opcode %0d format %0d operand %h: member word %s holds %h, expected %h",
+                       opcode, format, operand_lane, i == 0 ? "A" : "B", members.stored[keys[i]], expected));
+      end
+    end
+    take_held(atomic, taken);
+    if (taken.size() != 2) begin
+      fail($sformatf("pair group sent %0d member requests", taken.size()));
+      return;
+    end
+    link = pick(0, 3);
+    release_one(taken[five_first ? 1 : 0], link, amu_bench_pkg::edge_number + 2);
+    release_one(taken[five_first ? 0 : 1], link, amu_bench_pkg::edge_number + 2 + pick(1, 8));
+    wait_completed(atomic);
+    expected = five_first ? ones_or_five_word(model.formats[format], opcode, old_word[1], old_word[0])
+                          : ones_or_five_word(model.formats[format], opcode, old_word[0], old_word[1]);
+    if (atomic.result != expected) begin
+      fail($sformatf("opcode %0d format %0d, %s first: result %h, expected %h",
+                     opcode, format, five_first ? "5" : "0xffffffff", atomic.result, expected));
+    end
+  endtask
+
+  task automatic run_lanes();
+    logic [3:0] opcodes [3] = '{OP_MIN, OP_MAX, OP_FIRST};
+    logic [31:0] operands [2] = '{LANE_FIVE, LANE_ONES};
+    logic [47:0] base;
+    logic [15:0] context_id;
+    longint requests;
+    int words;
+    set_up_tables();
+    for (int index = 5; index < FORMATS; index++) load_format(index, $urandom);
+    for (int entry = 0; entry < MEMBERS; entry++) model.group_table[GROUP_PAIR][entry] = {1'b0, 15'($urandom)};
+    model.group_table[GROUP_PAIR][2] = {1'b1, 4'd3, 11'd0};
+    model.group_table[GROUP_PAIR][13] = {1'b1, 4'd9, 11'd0};
+    ring_load_group(GROUP_PAIR);
+
+    // unsigned, signed, float32 and mixed formats, every opcode, both operands, both orders
+    hold_responses = 1;
+    foreach (opcodes[o]) begin
+      for (int format = 0; format < 4; format++) begin
+        foreach (operands[v]) begin
+          ones_against_five(opcodes[o], format, operands[v], 0);
+          ones_against_five(opcodes[o], format, operands[v], 1);
+        end
+      end
+    end
+    hold_responses = 0;
+
+    // eight members on ports 0 to 3 with offsets 0 to 3, and atomics on four adjacent
+    // lines, so atomics in flight together update the same member words under all eight formats
+    for (int entry = 0; entry < MEMBERS; entry++) model.group_table[GROUP_NEAR][entry] = {1'b0, 15'($urandom)};
+    for (int member = 0; member < 8; member++) model.group_table[GROUP_NEAR][2 * member] = {1'b1, 4'(pick(0, 3)), 11'(pick(0, 3))};
+    preload_group(GROUP_NEAR);
+    base = random_address() & ~48'hff;
+    requests = mreq_count;
+    words = members.stored.size();
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (ingress_queue.size() < 4 && model.outstanding() < 16) begin
+        send_atomic(pick(0, 2), pick(0, 7), GROUP_NEAR, base + 48'(32 * pick(0, 7)), context_id);
+      end
+    end
+    drain();
+    requests = mreq_count - requests;
+    words = members.stored.size() - words;
+    if (verbose) $display("lanes: %0d member requests to %0d new member words", requests, words);
+    if (requests < 4 * words) fail($sformatf("%0d member requests to %0d new member words, fewer than four a word", requests, words));
   endtask
 
   // FOUR-STATE CHECK
