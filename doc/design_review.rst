@@ -169,8 +169,12 @@ says which part is not exercised.
        address that is not 32-byte aligned with status 3, and members hold the same
        format table.
      - malformed run (status 3, each fault alone and together), every run (the reference
-       model checks every member request field, the format index among them). No member
-       model applies the format.
+       model checks every member request field, the format index among them, the bench's
+       members apply each request to their own words by its format, and every word is
+       checked against the reference model after the traffic), lanes run (min, max and
+       first arrival of 0xffffffff against 5 under unsigned, signed, float32 and mixed
+       formats, checked on both member words and on the result, then traffic under all
+       eight formats that comes back to the same member words)
    * - S5
      - Two core resets pass while a slow member holds a response. The generation bit is
        back to its old value, a new atomic holds the tag, and the old response combines

@@ -118,6 +118,11 @@ bits           field    meaning
 
 The member applies the atomic to its memory with the operand, using the same lane format
 table (members are loaded with the same formats), and returns the old 256-bit value.
+Each 32-bit lane of the stored word is updated as a partition combines a lane, with the
+stored lane as the accumulated value and the operand's lane as the arrival. A min or max
+lane therefore takes the operand's lane only when it is strictly smaller or larger by the
+lane code's compare, and a keep-first lane, like every lane of a first-arrival atomic, is
+left as stored.
 
 Member response
 ~~~~~~~~~~~~~~~
@@ -396,6 +401,8 @@ ring command during a core reset                  answered with status 1, never 
 ring command during a ring reset                  lost with the ring stage, never executed later
 two ring commands for one unit                    the second is answered busy
 completion and a new atomic to its line           the new atomic sees the entry free from the next cycle
+two atomics in flight on one member word          the member applies them in the order of their
+                                                  member requests, which leave in allocation order
 ================================================  ========================================================
 
 Traffic figures

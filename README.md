@@ -60,7 +60,7 @@ RTL frozen at commit `f0822f5`; the outline is fixed with it (partition die 143.
 top die 332.8 x 530.0 um).
 
 Closed: the specification and its review table, three protocol models, the RTL of every
-unit, the self-checking testbench (11 runs, all passing; line and branch coverage pass the
+unit, the self-checking testbench (12 runs, all passing; line and branch coverage pass the
 sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
 synthesis, scan, clock trees, routing and GDS at both levels (GDS streamed without dates, so a
 rebuild gives the same bytes), the partition's whole sign-off (S3 and S5, SIGNOFF PASS,
