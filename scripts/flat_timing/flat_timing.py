@@ -72,7 +72,7 @@ def level_inputs(level):
     results = os.path.join(build, level, "flow", "results", "asap7", level, "base")
     database = os.path.join(results, "6_final.odb")
     stamp(database)
-    run = os.path.join(build, "signoff_full", level)
+    run = os.path.join(build, "signoff", level)
     netlist = os.path.join(run, "layout", "final.v")
     spefs = {corner: os.path.join(run, "parasitics", f"{name}.spef") for corner, (_, name) in CORNERS.items()}
     whole = all(os.path.isfile(path) for path in [netlist, *spefs.values()])
@@ -251,7 +251,7 @@ def read_summary(folder):
 
 
 def signoff_figure(level, check, mode, corner):
-    report = os.path.join(build, "signoff_full", level, "report.json")
+    report = os.path.join(build, "signoff", level, "report.json")
     if not os.path.isfile(report):
         return None
     value = json.load(open(report)).get("figures", {}).get(f"{check}_slack_{mode}_{CORNERS[corner][1]}_ns")
