@@ -73,6 +73,11 @@ own core flip-flops and then chain C of partition P. Chain 16 is on ``clk_ring``
 the scan inputs are unused and the scan outputs are driven low. Scan is stitched after
 synthesis.
 
+While ``test_mode`` is high every clock gate is open. Each entry of a response link buffer
+then loads the link's port register at every edge, so a response that waits in the buffer
+takes the tag index and payload last captured from ``rspK_flit``, whether ``rspK_valid`` was
+high or not. ``test_mode`` is held low in functional operation.
+
 Flit formats
 ------------
 
