@@ -82,7 +82,8 @@
       "+test=ecc +seed=7",
       "+test=hazard",
       "+test=malformed",
-      "+test=resets +seed=11 +verilator+rand+reset+2"
+      "+test=resets +seed=11 +verilator+rand+reset+2",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,8 @@
       "+test=ecc +seed=7",
       "+test=hazard",
       "+test=malformed",
-      "+test=resets +seed=11 +verilator+rand+reset+2"
+      "+test=resets +seed=11 +verilator+rand+reset+2",
+      "+test=entries"
     ],
     "instance": "dut.u_collect0",
     "timescale": "1ns/1ps"

@@ -22,7 +22,8 @@ BENCH_RUNS = test=workload \
              test=ecc,seed=7 \
              test=hazard \
              test=malformed \
-             test=resets,seed=11,verilator+rand+reset+2
+             test=resets,seed=11,verilator+rand+reset+2 \
+             test=entries
 
 BENCH_PERIOD_NS = 1.176
 

@@ -54,6 +54,7 @@ module amu_tb;
   logic ring_out_valid;
   logic [79:0] ring_out_flit;
   logic [16:0] scan_out;
+  logic test_mode = 1'b0;
 
   amu dut (
     .clk_core(clk_core),
@@ -86,7 +87,7 @@ module amu_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_flit(ring_out_flit),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(17'b0),
     .scan_out(scan_out)
   );
@@ -185,6 +186,10 @@ module amu_tb;
   longint responses_sent = 0;
   longint stale_sent = 0;
   longint response_edges [4][$];
+
+  // flit lines of an idle response link, random unless a run sets them
+  bit idle_flit_set [4] = '{default: 0};
+  logic [287:0] idle_flit [4];
 
   // response policy
   bit hold_responses = 0;
@@ -292,6 +297,9 @@ module amu_tb;
     cpl_received++;
     if (cpl_received > cpl_granted) fail("completion sent without a credit");
     if (core_pin_low && now < core_fall_edge + 8) return;
+    if (model.by_context.exists(cpl_flit[CPL_CONTEXT_LSB +: 16]) && model.by_context[cpl_flit[CPL_CONTEXT_LSB +: 16]].allocated) begin
+      freed_edge[model.by_context[cpl_flit[CPL_CONTEXT_LSB +: 16]].tag] = now;
+    end
     model.completion(cpl_flit, now);
     cpl_count++;
     cpl_return_at.push_back(now + pick(cpl_return_min, cpl_return_max));
@@ -380,6 +388,22 @@ module amu_tb;
   endfunction
 
   // MACRO ACCESSES
+  // A tag is never freed with a write pending, so no data table row is written between the
+  // completion that frees its tag and the next response to that tag.
+  longint freed_edge [1024] = '{default: -1};
+
+  function automatic void check_freed_row(amu_bench_pkg::access_t access);
+    int tag;
+    for (int partition = 0; partition < 4; partition++) begin
+      if (access.macro_id != data_id[partition][0]) continue;
+      tag = 256 * partition + access.address;
+      if (freed_edge[tag] >= 0 && access.edge_number > freed_edge[tag]) begin
+        fail($sformatf("data table row %0d of partition %0d written %0d edges after the completion that freed its tag",
+                       access.address, partition, access.edge_number - freed_edge[tag]));
+      end
+    end
+  endfunction
+
   function automatic void process_records();
     amu_bench_pkg::access_t access;
     int way;
@@ -391,6 +415,7 @@ module amu_tb;
       end
       if (core_pin_low) continue;
       if (!access.write) continue;
+      check_freed_row(access);
       way = way_of_id(access.macro_id);
       if (way >= 0) void'(model.allocate(way, access.address, access.data[33:0], access.edge_number));
     end
@@ -440,7 +465,7 @@ module amu_tb;
     pending_c pending;
     for (int link = 0; link < 4; link++) begin
       rsp_valid[link] <= 1'b0;
-      rsp_flit[link] <= {$urandom, random_bits256()};
+      rsp_flit[link] <= idle_flit_set[link] ? idle_flit[link] : {$urandom, random_bits256()};
       if (neighbor_reset[LINK_RSP + link]) begin
         rsp_credits[link] = 0;
         rsp_credit_pipe[link][0] = 0;
@@ -471,6 +496,7 @@ module amu_tb;
         response.value = pending.value;
         response.link = link;
         response.edge_number = now + 1;
+        freed_edge[pending.atomic.tag] = -1;
         pending.atomic.responses.push_back(response);
       end
     end

@@ -23,6 +23,7 @@
     req_credit_seen = 0;
     for (int link = 0; link < 4; link++) rsp_credit_seen[link] = 0;
     model.core_reset(both);
+    foreach (freed_edge[tag]) freed_edge[tag] = -1;
     if (verbose) begin
       $display("%t core reset for %0.1f ns, ring too %0d, edge %0d, neighbor skews %p", $realtime, length_ns, both,
                core_fall_edge, skew);
@@ -402,6 +403,7 @@
       "hazard": run_hazard();
       "malformed": run_malformed();
       "resets": run_resets();
+      "entries": run_entries();
       "xcheck": run_xcheck();
       default: fail($sformatf("unknown run %s", test));
     endcase

@@ -1500,6 +1500,267 @@
     both_resets_generation_zero();
   endtask
 
+  // ENTRY SWEEPS
+  localparam int GROUP_8 = 133;
+
+  // Different lines of one set
+  function automatic void lines_in_set(logic [7:0] set, int count, output logic [47:0] lines[$]);
+    logic [47:0] address;
+    bit clash;
+    lines.delete();
+    while (lines.size() < count) begin
+      address = address_in_set(set);
+      clash = 0;
+      foreach (lines[i]) clash = clash || line_of(lines[i]) == line_of(address);
+      if (!clash) lines.push_back(address);
+    end
+  endfunction
+
+  // One single-member atomic, its response held, waited for until its member request has left
+  task automatic send_held(logic [47:0] address, output amu_model_pkg::atomic_c atomic);
+    logic [15:0] context_id;
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, address, context_id);
+    wait_allocated(context_id, atomic);
+    if (atomic != null && atomic.allocated) wait_expanded(atomic);
+  endtask
+
+  function automatic void release_held(amu_model_pkg::atomic_c atomic, int link);
+    pending_c taken[$];
+    take_held(atomic, taken);
+    foreach (taken[i]) release_one(taken[i], link, amu_bench_pkg::edge_number + 2 + i);
+  endfunction
+
+  // An atomic whose set has a free way and whose line is in flight nowhere is decided at
+  // most 4 edges after its header
+  task automatic send_prompt(logic [47:0] address, string name, output amu_model_pkg::atomic_c atomic);
+    logic [15:0] context_id;
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, address, context_id);
+    wait_allocated(context_id, atomic, 80);
+    if (atomic == null || !atomic.allocated) begin
+      fail($sformatf("%s: context %h to a free line of set %0d not decided", name, context_id, set_of(line_of(address))));
+      atomic = null;
+      return;
+    end
+    if (atomic.decision_edge - atomic.header_edge > 4) begin
+      fail($sformatf("%s: context %h decided %0d edges after its header", name, context_id, atomic.decision_edge - atomic.header_edge));
+    end
+    wait_expanded(atomic);
+  endtask
+
+  // HAZARD ENTRIES
+  // Each entry of one set is seen through its valid bit alone, in lookups that start well
+  // after the way writes. Every allocated way is taken and one more line must wait. Then
+  // each way in turn is the last allocation of the block and is freed with nothing
+  // allocated after it, and the same line again must be decided without delay.
+  task automatic hazard_entry_case(logic [7:0] set);
+    logic [47:0] lines[$];
+    amu_model_pkg::atomic_c blockers[$];
+    amu_model_pkg::atomic_c probe;
+    amu_model_pkg::atomic_c holders[$];
+    amu_model_pkg::atomic_c atomic;
+    logic [15:0] probe_context;
+    string name;
+    name = $sformatf("hazard entries, set %0d", set);
+    lines_in_set(set, 2 * WAYS_USED, lines);
+    for (int i = 0; i < WAYS_USED; i++) begin
+      send_held(lines[i], atomic);
+      if (atomic == null || !atomic.allocated) return;
+      blockers.push_back(atomic);
+    end
+
+    // every way busy: one more line waits
+    send_atomic(pick(0, 2), pick(0, 4), GROUP_1, lines[WAYS_USED], probe_context);
+    wait_core(16);
+    if (model.by_context[probe_context].allocated) fail($sformatf("%s: a line allocated while every way is busy", name));
+
+    // the last blocker's way goes to the probe, which is then freed with nothing after it
+    release_held(blockers[WAYS_USED - 1], pick(0, 3));
+    wait_allocated(probe_context, probe);
+    if (probe == null || !probe.allocated) return;
+    wait_expanded(probe);
+    release_held(probe, pick(0, 3));
+    wait_completed(probe);
+    wait_core(4);
+    send_prompt(lines[WAYS_USED] | 48'(32 * pick(0, 1)), name, atomic);
+    if (atomic == null) return;
+    holders.push_back(atomic);
+
+    // the other ways the same way, each freed by its blocker while the rest are held
+    for (int i = 0; i < WAYS_USED - 1; i++) begin
+      release_held(blockers[i], pick(0, 3));
+      wait_completed(blockers[i]);
+      send_prompt(lines[WAYS_USED + 1 + i], name, atomic);
+      if (atomic == null) return;
+      release_held(atomic, pick(0, 3));
+      wait_completed(atomic);
+      wait_core(4);
+      send_prompt(lines[WAYS_USED + 1 + i] | 48'(32 * pick(0, 1)), name, atomic);
+      if (atomic == null) return;
+      holders.push_back(atomic);
+    end
+    foreach (holders[i]) release_held(holders[i], pick(0, 3));
+    wait_batch(holders);
+  endtask
+
+  // CONTEXT ENTRIES
+  // Each tag index open in all four partitions at once. With two ways, sets S and S ^ 2
+  // share the index and reach the four partitions. The four opens come one after another
+  // on the shared open bus, and each must change only its own partition's entry. The two
+  // orders of the sets make every partition's entry open before a later open of its index.
+  task automatic context_entry_case(int index, int order);
+    amu_model_pkg::atomic_c batch[$];
+    logic [47:0] addresses[$];
+    logic [47:0] lines[$];
+    logic [7:0] sets [2];
+    bit seen [4];
+    if (WAYS_USED == 2) begin
+      sets[0] = {index[6:1], order[0], index[0]};
+      sets[1] = sets[0] ^ 8'd2;
+      for (int i = 0; i < 2; i++) begin
+        lines_in_set(sets[i], 2, lines);
+        addresses = {addresses, lines};
+      end
+    end else begin
+      lines_in_set(index[7:0], 4, addresses);
+    end
+    send_batch(4, GROUP_1, batch, addresses);
+    if (batch.size() != 4) return;
+    foreach (batch[i]) begin
+      if (batch[i].tag % 256 != index || seen[batch[i].tag / 256]) fail($sformatf("context entries: index %0d not open in four partitions", index));
+      seen[batch[i].tag / 256] = 1;
+      release_held(batch[i], pick(0, 3));
+    end
+    wait_batch(batch);
+  endtask
+
+  // WRITE BUFFER SLOTS
+  // Tags of one partition, past their first arrival, take three rounds of responses back to
+  // back on the partition's own link, in the same order each round. The first round reads
+  // every tag and fills the write buffer as far as rsp_ready lets it; the later rounds meet
+  // the values waiting there, at gaps of the tag count or more, so the newest value must
+  // come from the buffer and not from the data table.
+  task automatic buffer_slot_case(int count);
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c by_partition [4][$];
+    longint due [4];
+    send_batch(4 * count, GROUP_9, batch);
+    if (batch.size() != 4 * count) return;
+    foreach (batch[i]) by_partition[batch[i].tag / 256].push_back(batch[i]);
+    hold_for_waves(batch);
+    release_wave(batch, 0);
+    for (int partition = 0; partition < 4; partition++) begin
+      due[partition] = amu_bench_pkg::edge_number + 3;
+      for (int arrival = 1; arrival < 4; arrival++) begin
+        foreach (by_partition[partition][i]) release_one(wave_responses[by_partition[partition][i].serial][arrival], partition, due[partition]++);
+      end
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(40);
+    for (int arrival = 4; arrival < 9; arrival++) release_wave(batch, arrival);
+    wait_batch(batch);
+  endtask
+
+  // LINK BUFFERS IN TEST MODE
+  // While test_mode is high every clock gate is open, so each entry of a response link buffer
+  // loads the link's port register at every edge. Every partition refuses responses, holding
+  // two completions that the completion link has no credit for, and each link holds the
+  // eight responses of one atomic. A pattern then stands on each link's idle flit lines while
+  // test_mode is high, and all eight entries must take it: min over unsigned lanes of an
+  // all-ones pattern gives the pattern only if no entry kept its response.
+  task automatic test_mode_buffers();
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c waiting[$];
+    amu_model_pkg::atomic_c spare[$];
+    amu_model_pkg::atomic_c filled[$];
+    amu_model_pkg::atomic_c atomic;
+    logic [15:0] context_id;
+    logic [47:0] addresses[$];
+    logic [255:0] pattern;
+    int held_completions [4];
+    bit full;
+    set_group(GROUP_8, 8);
+    preload_group(GROUP_8);
+    hold_responses = 1;
+
+    // the block's completion credits used up
+    cpl_hold_until = 1 << 40;
+    while (cpl_granted > cpl_received) begin
+      send_batch(1, GROUP_1, batch);
+      if (batch.size() != 1) return;
+      release_held(batch[0], pick(0, 3));
+      wait_completed(batch[0]);
+    end
+
+    // two completions held in every partition
+    full = 0;
+    while (!full) begin
+      send_batch(1, GROUP_1, batch, '{free_set_address(addresses)});
+      if (batch.size() != 1) return;
+      addresses.push_back(batch[0].address);
+      if (held_completions[batch[0].tag / 256] < 2) begin
+        held_completions[batch[0].tag / 256]++;
+        release_held(batch[0], pick(0, 3));
+        waiting.push_back(batch[0]);
+      end else begin
+        spare.push_back(batch[0]);
+      end
+      full = 1;
+      foreach (held_completions[p]) full = full && held_completions[p] >= 2;
+    end
+
+    // eight responses of one atomic on each link
+    for (int link = 0; link < 4; link++) begin
+      addresses.push_back(free_set_address(addresses));
+      send_atomic(OP_MIN, 3'd0, GROUP_8, addresses[$], context_id);
+      wait_allocated(context_id, atomic);
+      if (atomic == null || !atomic.allocated) return;
+      filled.push_back(atomic);
+    end
+    foreach (filled[i]) wait_expanded(filled[i]);
+    for (int link = 0; link < 4; link++) release_held(filled[link], link);
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(20);
+    foreach (waiting[i]) if (waiting[i].completed) fail("completion left with no completion credit");
+    foreach (filled[i]) if (filled[i].completed) fail("partition took responses while its completions were held");
+
+    // test_mode high for four edges with the pattern on the idle lines
+    pattern = '1;
+    for (int link = 0; link < 4; link++) begin
+      idle_flit[link] = {21'($urandom), model.generation, 10'(filled[link].tag), pattern};
+      idle_flit_set[link] = 1;
+    end
+    wait_core(3);
+    test_mode = 1'b1;
+    wait_core(4);
+    test_mode = 1'b0;
+    wait_core(3);
+    foreach (idle_flit_set[link]) idle_flit_set[link] = 0;
+    foreach (filled[i]) begin
+      foreach (filled[i].responses[j]) filled[i].responses[j].value = pattern;
+    end
+
+    // completion credits again
+    cpl_hold_until = 0;
+    hold_responses = 0;
+    foreach (spare[i]) release_held(spare[i], pick(0, 3));
+    wait_batch(waiting);
+    wait_batch(filled);
+    wait_batch(spare);
+  endtask
+
+  task automatic run_entries();
+    int counts [6] = '{7, 8, 9, 10, 12, 16};
+    set_up_tables();
+    hold_responses = 1;
+    for (int set = 0; set < 256; set++) hazard_entry_case(set);
+    for (int index = 0; index < TAGS_PER_BANK; index++) begin
+      for (int order = 0; order < 2; order++) context_entry_case(index, order);
+    end
+    foreach (counts[i]) buffer_slot_case(counts[i]);
+    test_mode_buffers();
+    hold_responses = 0;
+  endtask
+
   // FOUR-STATE CHECK
   task automatic run_xcheck();
     set_up_tables();
