@@ -23,6 +23,7 @@
     req_credit_seen = 0;
     for (int link = 0; link < 4; link++) rsp_credit_seen[link] = 0;
     model.core_reset(both);
+    foreach (freed_edge[tag]) freed_edge[tag] = -1;
     if (verbose) begin
       $display("%t core reset for %0.1f ns, ring too %0d, edge %0d, neighbor skews %p", $realtime, length_ns, both,
                core_fall_edge, skew);
@@ -407,7 +408,10 @@
       "core_reset": run_core_reset();
       "ring": run_ring();
       "ecc": run_ecc();
-      "hazard": run_hazard();
+      "hazard": begin
+        run_hazard();
+        run_entries();
+      end
       "malformed": run_malformed();
       "resets": run_resets();
       "lanes": run_lanes();
