@@ -136,8 +136,10 @@ place: floorplan
 
 # CLOCK TREE
 # The stock tree step starts from the copy of detailed placement, so the repaired placement takes its place.
+PORT_REGISTER_SPREAD = $(VIEW_DIR)/amu_collect_slow_port_registers.txt
 CTS_FILES = flow/$(LEVEL)/cts.mk flow/cts_prepare.tcl flow/cts_repair.tcl $(FUNC_SDC) \
-  $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl flow/clock_taps_$(LEVEL).tcl) $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
+  $(wildcard flow/clock_$(LEVEL).tcl flow/clock_balance_$(LEVEL).tcl flow/clock_taps_$(LEVEL).tcl) \
+  $(if $(PARTITION_LIBS),flow/partition_latency.tcl $(PORT_REGISTER_SPREAD))
 
 .PHONY: cts
 cts: place
@@ -148,7 +150,7 @@ cts: place
 
 # ROUTING
 ROUTE_FILES = flow/$(LEVEL)/route.mk $(wildcard flow/route_$(LEVEL).tcl flow/clock_trim_$(LEVEL).tcl flow/clock_taps_$(LEVEL).tcl) \
-  $(if $(PARTITION_LIBS),flow/partition_latency.tcl)
+  $(if $(PARTITION_LIBS),flow/partition_latency.tcl $(PORT_REGISTER_SPREAD))
 
 .PHONY: grt route
 grt: cts
@@ -196,9 +198,9 @@ views:
 	  if [ $$corner = typical ]; then libs="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  if [ $$corner = fast ]; then libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; fi; \
 	  $(STAMP) $(VIEW_DIR)/views_$$corner.key --log $(VIEW_DIR)/views_$$corner.log \
-	    $(VIEW_KEY) $(VIEW_DIR)/view_func.sdc flow/views.tcl -- \
+	    $(VIEW_KEY) $(VIEW_DIR)/view_func.sdc $(MISSION_SDC) flow/views.tcl -- \
 	    env RESULTS_DIR=$(RESULTS) STEP=$(VIEW_STEP) KIT=$(KIT) VIEW_LIBS="$$libs" VIEW_NAME=amu_collect \
-	      VIEW_SDC=$(VIEW_DIR)/view_func.sdc VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
+	      VIEW_SDC=$(VIEW_DIR)/view_func.sdc VIEW_MISSION_SDC=$(abspath $(MISSION_SDC)) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner \
 	      $(ROUTER) -exit -no_splash -threads $(FLOW_THREADS) flow/views.tcl; \
 	done
 	if [ $(VIEW_STEP) = 6_final ]; then cp $(RESULTS)/6_final.gds $(VIEW_DIR)/amu_collect.gds; fi
