@@ -100,20 +100,65 @@ proc mean_arrival {pins what} {
   return [expr {$total / $count}]
 }
 
-# Where the pairs are aimed, after the top's port registers' mean arrival. Those registers spread over
-# 51.6 ps of the 60 ps that the limit allows the whole group (T13, flat timing at SS: 615.8 to 667.4 ps
-# about a mean of 639.4, the latest on the crossbar). With the partitions' port registers (642 in each,
-# spread -5 to +20 ps about their own mean) the group stays furthest inside the limit when the partitions'
-# mean lies about 5 ps after the top's, which puts the group's mean at the middle of the top's spread.
-# On T13 the pairs were matched to the top's mean by the views, and flat timing found them 3.7 to 5.6 ps
-# earlier than the views had (the views lump the partition's clock wire at its pin); the group's latest
-# register then stood +30.0 ps from the group's mean. The aim is the sum, 9.5 ps, at the slow corner.
-# Both figures come from one layout: a layout whose port registers spread otherwise needs its own
-# (make port-skew shows it).
-set ::pair_aim_after_mean 9.5
+# Where the pairs are aimed against the top's port registers' mean arrival: the offset that keeps the
+# whole group (the top's port registers and each instance's own) nearest its mean, from the top's registers
+# as this layout clocks them and the spread of the partition's port registers about their mean, which its
+# views step writes. A pair's arrival stands for its port registers' mean.
+proc partition_port_spread {} {
+  set spread [dict create]
+  set file [open $::env(PARTITION_PORT_REGISTERS)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set spread {*}$line
+    }
+  }
+  close $file
+  foreach key {count below above} {
+    if {![dict exists $spread $key]} {
+      utl::error FLW 949 "no $key in $::env(PARTITION_PORT_REGISTERS)"
+    }
+  }
+  return $spread
+}
+
+proc pair_aim {} {
+  if {[info exists ::pair_aim]} {
+    return $::pair_aim
+  }
+  set top {}
+  foreach pin [port_register_clock_pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend top $arrival
+    }
+  }
+  set top_count [llength $top]
+  set top_mean [expr {[tcl::mathop::+ {*}$top] / $top_count}]
+  set top_low [expr {[tcl::mathfunc::min {*}$top] - $top_mean}]
+  set top_high [expr {[tcl::mathfunc::max {*}$top] - $top_mean}]
+  set spread [partition_port_spread]
+  set inner_count [expr {[dict get $spread count] * [dict size $::taps] * 2}]
+  set best_offset 0.0
+  set best_worst 1e9
+  for {set step -300} {$step <= 300} {incr step} {
+    set offset [expr {$step / 10.0}]
+    set mean [expr {$inner_count * $offset / double($top_count + $inner_count)}]
+    set low [expr {min($top_low, $offset + [dict get $spread below])}]
+    set high [expr {max($top_high, $offset + [dict get $spread above])}]
+    set worst [expr {max($mean - $low, $high - $mean)}]
+    if {$worst < $best_worst - 1e-9} {
+      set best_worst $worst
+      set best_offset $offset
+    }
+  }
+  puts [format "Pair aim: %+.1f ps after the top's port registers' mean (top %+.1f to %+.1f about it, partition %+.1f to %+.1f about its own), group within %.1f ps of its mean" \
+    $best_offset $top_low $top_high [dict get $spread below] [dict get $spread above] $best_worst]
+  set ::pair_aim $best_offset
+  return $best_offset
+}
 
 proc port_target_arrival {} {
-  return [expr {[port_mean_arrival] + $::pair_aim_after_mean}]
+  return [expr {[port_mean_arrival] + [pair_aim]}]
 }
 
 proc port_mean_arrival {} {
@@ -194,8 +239,8 @@ proc pad_taps {pad_delay prefix} {
       lappend added [delay_pins $loads ${prefix}band_delay_$step]
     }
   }
-  puts [format "Pairs aimed at %.1f ps, %.1f after the top's port registers' mean (all band registers' mean %.1f), root delayed by %d buffers" \
-    $band $::pair_aim_after_mean [band_mean_arrival] $band_pads]
+  puts [format "Pairs aimed at %.1f ps, %+.1f after the top's port registers' mean (all band registers' mean %.1f), root delayed by %d buffers" \
+    $band [pair_aim] [band_mean_arrival] $band_pads]
   set band [expr {$band + $band_pads * $pad_delay}]
   dict for {tap pins} $::taps {
     set before [pair_arrival $pins]

@@ -11,17 +11,17 @@ source $::env(PROJECT_FLOW)/partition_latency.tcl
 source $::env(PROJECT_FLOW)/clock_taps_amu.tcl
 unset_clock_latency [get_pins {u_collect*/clk_core}]
 
-# The band's root drives the upper tap
-set tap_input {}
-foreach cell [get_cells clock_tap_upper*] {
-  if {[regexp {^clock_tap_upper[0-9]*$} [get_full_name $cell]]} {
-    lappend tap_input [get_pins -of_objects $cell -filter "direction == input"]
+# The band's root, a branch of the trunk of its own
+set root_output {}
+foreach cell [get_cells clock_band_root*] {
+  if {[regexp {^clock_band_root[0-9]*$} [get_full_name $cell]]} {
+    lappend root_output [get_pins -of_objects $cell -filter "direction == output"]
   }
 }
-if {[llength $tap_input] != 1} {
-  utl::error FLW 944 "expected one upper tap, found [llength $tap_input] inputs"
+if {[llength $root_output] != 1} {
+  utl::error FLW 944 "expected one band root, found [llength $root_output]"
 }
-set ::band_root_pin [get_full_name [get_pins -of_objects [get_nets -of_objects $tap_input] -filter "direction == output"]]
+set ::band_root_pin [get_full_name [lindex $root_output 0]]
 
 # Clock buffers stay LVT or RVT
 set ::trim_masters {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
@@ -152,6 +152,26 @@ global_route -start_incremental
 set ::trim_changed {}
 set freed_nets {}
 set target [port_target_arrival]
+
+# A pair that comes late with no pad of its own to take out delays the band instead, by whole pads at
+# the band's root. On T15b the lower pair had no pad after the tree and came 23.7 ps late once routed.
+proc padless_late {target} {
+  set late -1e9
+  dict for {tap pins} $::taps {
+    if {[llength [tap_chain $tap]] == 1} {
+      set late [expr {max($late, [pair_arrival $pins] - $target)}]
+    }
+  }
+  return $late
+}
+set step 0
+while {[padless_late $target] > 23.5 / 2.0 && $step < 4} {
+  set cell [delay_pins [band_root_loads] trim_band_delay_$step]
+  lappend ::trim_changed [get_full_name $cell]
+  incr step
+  set target [port_target_arrival]
+  puts [format "Band root: pad %s added, aim now %.1f ps" [get_full_name $cell] $target]
+}
 dict for {tap pins} $::taps {
   # Whole pads where a pair is early, then swaps; where a pair stays late, a pad fewer and swaps again
   set offset [expr {[pair_arrival $pins] - $target}]

@@ -1,7 +1,8 @@
 # PINS BY INTERFACE AND EDGE
 # West carries ingress and completion, east the member requests and the four response links, all beside
-# the north band. The ring and its clock and reset are at the north edge centre; the core clock, reset and
-# test ports at the south edge, under the channel between the partition columns.
+# the north band. The core clock enters at the north edge centre, above the channel between the partition
+# columns, with the ring and its clock and reset on either side; the core reset and the test ports are at
+# the south edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -20,7 +21,9 @@ set middle [expr {$die_width / 2.0}]
 
 set_io_pin_constraint -pin_names [get_ports {req_* cpl_*}] -region left:$band
 set_io_pin_constraint -pin_names [get_ports {mreq_* rsp0_* rsp1_* rsp2_* rsp3_*}] -region right:$band
+set_io_pin_constraint -pin_names [get_ports clk_core] \
+  -region [format "top:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
 set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n}] \
   -region [format "top:%.3f-%.3f" [expr {$middle - 30.0}] [expr {$middle + 30.0}]]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {rst_core_n scan_* test_mode}] \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - 15.0}] [expr {$middle + 15.0}]]
