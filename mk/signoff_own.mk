@@ -78,3 +78,11 @@ check-ir-fault:
 	  exit 1; \
 	fi
 	echo "check-ir-fault: the check failed on a drop over the limit, as it must"
+
+# HOLD BUFFER CENSUS
+# Where the top's hold buffers end, what each class of path would need without them, and the clock arrival at the
+# top's registers, at the fast corner, from the top's whole sign-off run (an analysis, not a check)
+.PHONY: hold-census
+hold-census:
+	python3 scripts/hold_census/hold_census.py --build $(BUILD) --corner FF --threads $(THREADS) \
+	  $(if $(CENSUS_RUN),--netlist $(CENSUS_RUN)/layout/final.v --spef $(CENSUS_RUN)/parasitics/FF.spef)
