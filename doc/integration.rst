@@ -86,9 +86,10 @@ west          ``req_valid``, ``req_flit``, ``req_credit``          530 ps       
 west          ``cpl_valid``, ``cpl_flit``, ``cpl_credit``          590 ps       completion receiver (far)
 east          ``mreq_valid``, ``mreq_flit``, ``mreq_credit``       530 ps       member crossbar
 east          ``rspK_valid``, ``rspK_flit``, ``rspK_credit``       470 ps       member crossbar
+north         ``clk_core`` at the centre                         clock        chip
 north         ``ring_in_*``, ``ring_out_*``, ``clk_ring``,       40% of       ring
               ``rst_ring_n``                                     20 ns
-south         ``clk_core``, ``rst_core_n``, ``scan_en``,         in shift     chip
+south         ``rst_core_n``, ``scan_en``,                       in shift     chip
               ``test_mode``, ``scan_in``, ``scan_out``           only
 ============  =================================================  ===========  ==========
 

@@ -590,9 +590,10 @@ edge     top-level ports                                                     pin
 west     ``req_valid``, ``req_flit``, ``req_credit``, ``cpl_valid``,          548
          ``cpl_flit``, ``cpl_credit``, within the north band
 east     ``mreq_*``, ``rsp0_*`` to ``rsp3_*``, within the north band          1,482
-north    ``ring_in_*``, ``ring_out_*``, ``clk_ring``, ``rst_ring_n``          164
-south    ``clk_core`` and ``rst_core_n`` at the centre, ``scan_en``,          38
-         ``test_mode``, ``scan_in``, ``scan_out``
+north    ``clk_core`` at the centre, ``ring_in_*``, ``ring_out_*``,          165
+         ``clk_ring``, ``rst_ring_n``
+south    ``rst_core_n`` at the centre, ``scan_en``, ``test_mode``,            37
+         ``scan_in``, ``scan_out``
 =======  ==================================================================  ======
 
 Pins on the west and east edges use M4 and M6, pins on the north and south edges M5 and
@@ -627,21 +628,32 @@ The macros block M1 to M4, so inside a partition only M5 crosses them.
 Clock plan
 ----------
 
-``clk_core`` enters at the middle of the south edge and runs north in a trunk along the
-channel between the partition columns, with its buffers placed in that channel and other
-logic kept out of it. Midway between the channel between the rows and the foot of the
-north band the trunk branches into two branches of equal length and equal repeaters: the
-down branch ends in the lower pair's tap in the channel between the rows, the up branch in
-the upper pair's tap and the root of the north band's tree. Both pairs and the band thus
-share the trunk up to one point. The partitions' clock pins sit at the middle of their
-north edges, so each tap reaches its two pins over the same length. The band's tree clocks
-the top's registers. The eight top-level macros take their clock from that register tree
-and are balanced with the registers, with no separate macro tree.
+``clk_core`` enters at the middle of the north edge, above the band that holds nearly all of
+the top's registers, and runs south in a trunk along the channel between the partition
+columns, with a repeater every 100 um or less and other logic kept out of the channel. The
+root of the band's tree branches off at the repeater nearest the middle of the band. The
+trunk goes on to the upper pair's tap at the foot of the band and ends in the lower pair's
+tap in the channel between the rows, so the band and both pairs share the trunk down to the
+band's root. The partitions' clock pins sit at the middle of their north edges, so each tap
+reaches its two pins over the same length. The band's tree clocks the top's registers. The
+eight top-level macros take their clock from that register tree and are balanced with the
+registers, with no separate macro tree.
+
+The lower pair is the farthest from the pin, and with the partition's own latency of about
+241 ps (slow corner) its registers set the insertion delay: the band's root is delayed until
+the band's port registers meet them. An entry at the south edge, as first planned, put 230 um
+of trunk ahead of the band instead, and the band's tree (eleven levels, padded to match the
+clock-gated branches) took the top's registers to about 640 ps. Because the port budgets are
+counted from the mean register arrival with the full 5% derate on both clock paths, every
+picosecond of insertion adds about a tenth of a picosecond of hold requirement at the ports
+(Opotiki-AMU runs, top clock and hold record).
 
 Each partition's internal latency, from its clock pin to its registers, is read from its
 timing view once its own tree is built, as the middle of the view's earliest and latest
-clock tree paths. Each tap is padded with delay buffers until the partitions' registers
-see the band registers' mean arrival: first on a global route of the top at the tree step,
+clock tree paths. Each tap is padded with delay buffers until the partitions' port registers
+lie where the port registers of both levels stay nearest their common mean: the flow takes
+the top's port registers as it clocks them and the spread of the partition's port registers,
+which the partition's views step writes, first on a global route of the top at the tree step,
 then once more on the routed and extracted top. Port registers hang on the branch nearest
 their edge. The tree is built to meet the specification's clock slew limit at the slow
 corner.
