@@ -646,7 +646,7 @@ of trunk ahead of the band instead, and the band's tree (eleven levels, padded t
 clock-gated branches) took the top's registers to about 640 ps. Because the port budgets are
 counted from the mean register arrival with the full 5% derate on both clock paths, every
 picosecond of insertion adds about a tenth of a picosecond of hold requirement at the ports
-(Opotiki-AMU runs, top clock and hold record).
+(runs, "Top clock and hold repair").
 
 Each partition's internal latency, from its clock pin to its registers, is read from its
 timing view once its own tree is built, as the middle of the view's earliest and latest

@@ -65,8 +65,9 @@ check-bumps-fault:
 	echo "check-bumps-fault: the check rejected the moved source, as it must"
 
 # STATIC DROP AT THE TOP
-# The layout's bump-fed solution of each supply net against the top's share of the limit; it stands in while the
-# sign-off command's ir check cannot run at the top (signoff/pending).
+# The layout's bump-fed solution of each supply net against the top's share of the limit, with each partition's
+# current spread over its supply straps. It stands in for the sign-off command's drop check at the top, which
+# reads the partitions at one instance node each (signoff/pending).
 .PHONY: check-ir check-ir-fault
 check-ir:
 	python3 scripts/check_ir --log $(BUILD)/amu/flow/logs/asap7/amu/base/6_report.log

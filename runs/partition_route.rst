@@ -114,3 +114,15 @@ Every figure equals S3's: setup func SS / TT / FF +99.8 / +247.8 / +292.4 ps, ho
 / FF +31.4 / +20.3 / +12.4 ps, setup shift SS +5,532 ps, clock pin slew 57.96 ps, clock skew
 23.1 ps, port register skew 18.7 ps, mutants 93.3% and 95.0%, power 41.5 mW, IR drop 1.26 mV
 (0.18%). The command wrote the same 19 figures to ``runs/signoff.csv``.
+
+Whole run 5 (S7) with the die-area goal
+---------------------------------------
+
+The locked limits gained a goal on the die area at the outline frozen with the RTL (at most
+20,700 um2). ``signoff run signoff/amu_collect.toml -j 4 --record`` ran whole on P3 at commit
+0c00014 (signoff 1.6d), beside the top's layout work, in 1 h 30 min; the process tree of the
+command took at most 18.6 GB (sampled every 20 s from 13 minutes after its start). Verdict:
+SIGNOFF PASS, 28 groups, goals included (die area 20,686.8 um2). Every timing, power and drop
+figure equals S5's, and the command's record in ``runs/signoff.csv`` did not change. Its report
+now stands in ``build/signoff/amu_collect``, the folder that a whole run writes by default and
+that the top's levels check reads.

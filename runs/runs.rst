@@ -27,6 +27,12 @@ S5     amu_collect  sign-off        0fdcff8      +99.8     0       +12.4     -- 
 T13    amu          routed          299df32      +78.0     0       --        none      0      --
 T14    amu          routed          73b3129      +78.0     0       --        none      0      --
 S6     amu          sign-off        f3b3d6c      +88.5     0       +7.4      --        0      --
+S7     amu_collect  sign-off        0c00014      +99.8     0       +12.4     --        0      --
+T15a   amu          routed          d4adec9*     +90.6     0       +9.5      none      --     --
+T15c   amu          routed          d4adec9*     +58.3     0       +10.4     none      --     --
+T15e   amu          routed          dd2dbc3*     +118.8    0       +8.8      none      --     --
+T15f   amu          routed          dd2dbc3*     +101.5    0       +9.9      none      --     --
+T15g   amu          routed          1ebc3ae      +125.6    0       +10.3     none      --     --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -34,7 +40,13 @@ sign-off command's setup at SS and hold at FF. Synthesis slacks in parentheses a
 and no repair, so they only rank paths. The cell area at P05 and P06 is the synthesized
 netlist's, the figure the floorplan is sized from. P01 sets ``TAGS_PER_BANK`` to 256 in a
 scratch copy of that commit. P03 (marked *) ran on that commit with partition files that were
-not yet committed, so it cannot be rebuilt exactly.
+not yet committed, so it cannot be rebuilt exactly. T15a to T15f (marked *) ran on versions
+of the scripts on a side line that did not land (T15a with 50 um BUFx12 repeaters, T15c before
+the computed aim, T15e with the setup margin and without the aim, T15f with the aim and without
+the margin), so they cannot be rebuilt. T15g ran on the scripts of 1ebc3ae, built outside the
+main build folder; the main build still holds T14. Their hold
+column is the sign-off slack check's hold at FF; their WNS is the flow's own final figure, and
+``top_clock.rst`` gives the sign-off setup.
 
 Records
 -------
@@ -44,11 +56,14 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 4 (S2, S3 and S5
-  in the table); S3 and S5 are SIGNOFF PASS, S5 on the GDS streamed without dates.
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 4 (S2, S3, S5 and
+  S7 in the table); S3, S5 and S7 are SIGNOFF PASS, S5 and S7 on the GDS streamed without dates.
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
-  on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error).
+  on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
+  T14 with the corrected limits.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
+* ``top_clock.rst``: the census of the top's hold buffers on T14, their causes, and the layouts
+  T15a to T15g (north clock entry, faster trunk, the pairs' aim computed by the flow).
 

@@ -142,3 +142,50 @@ Diagnosis:
 * power and ir: unchanged from S4 (``signoff/pending``, tool rows). ``make check-ir`` stands
   in: 1.60% on VDD and 1.55% on VSS at the slow corner on T14 (the grid and placement are
   T12's), against the top's 2.0% share.
+
+Power and drop on T14 with the corrected limits
+-----------------------------------------------
+
+The locked limits no longer list the 256x32 memory for the top's power. ``signoff run
+signoff/amu.toml --only power,ir -j 4 --out build/so_power_ir`` (signoff 1.6d, commit 78889ef,
+layout T14, with the partition's run S7) took 28 minutes:
+
+::
+
+    PASS  power        4 of 4 items passed, 1705 s
+            note: each amu_collect counts with the 41.48 mW of its own run
+    FAIL  ir           0 of 2 items passed, 1705 s
+            fail drop/VDD: 3.4263 % (at most 2), 24 mV at u_collect0 (89.688, 232.072)
+            fail drop/VSS: 3.357 % (at most 2), 23.5 mV at u_collect1 (241.896, 232.06)
+    figures: power_mw=225.06
+
+Power at the typical corner is 225.1 mW: 199.6 mW in the macros (the four partitions at
+41.48 mW each and the eight memories) and 25.4 mW in the top's own cells, 5.3 mW of it in the
+clock tree.
+
+The drop fails at four points only, and each is a partition's own instance node: the solver's
+voltage file gives ``u_collect0`` to ``u_collect3`` on M1 at the centre of the partition
+(0.676 to 0.677 V on VDD), where the partition has no pin (its supply pins are M5 straps over
+its whole area). In the same solution every standard-cell pin of the top stays within 6.9 mV
+of VDD (0.99%, at 163.2, 81.8 um) and 5.6 mV of VSS (0.80%), and the current map shows no
+single grid node carrying more than 7 mA, so the partitions' current does enter the grid
+spread over their straps. The 24 mV is the step from that spread-out grid to the one node that
+stands for the instance. The layout's own solution (``make check-ir``, the router's solver)
+spreads each partition's current over its straps and gives 10.1 mV (1.60% of the slow corner's
+0.63 V) on VDD and 1.55% on VSS.
+
+The figures that the two levels add up to, against the specification's 3%:
+
+==========================================  =======  =======
+rail                                        VDD      VSS
+==========================================  =======  =======
+partition, its own run S7                   0.16%    0.18%
+top, standard-cell pins in the command's    0.99%    0.80%
+solution
+top, ``make check-ir``                      1.60%    1.55%
+top, the command's partition nodes          3.43%    3.36%
+==========================================  =======  =======
+
+With the standard-cell pins or with ``make check-ir`` the levels add to at most 1.2% and 1.8%,
+within 3%. The command's verdict rests on the instance nodes, so ``amu:ir`` stands in
+``signoff/pending`` as a tool row, and ``make check-ir`` stands in for it.
