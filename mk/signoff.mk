@@ -2,7 +2,11 @@
 # Both levels are rebuilt to GDS (each step reruns only when its inputs changed), then the sign-off
 # command runs whole on the partition and then on the top, one at a time, followed by the project's
 # own checks. Every step runs even after a failure, and the target fails if any step failed.
-SIGNOFF_CORES ?= 8
+# Jobs for each level's run. At four jobs the partition's run took at most 18.6 GB, and the top's
+# reached 47.2 GB about 45 minutes in (whole runs S7 and S8), more than a 48 GB machine holds without
+# swap, so the top runs two jobs at a time.
+SIGNOFF_CORES_amu_collect ?= 4
+SIGNOFF_CORES_amu ?= 2
 
 SIGNOFF_STEPS := \
   gds@amu_collect \
@@ -25,7 +29,7 @@ SIGNOFF_STEPS := \
 
 .PHONY: signoff-level
 signoff-level:
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES_$(LEVEL))
 
 .PHONY: signoff
 signoff:

@@ -56,7 +56,7 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 4 (S2, S3, S5 and
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 5 (S2, S3, S5 and
   S7 in the table); S3, S5 and S7 are SIGNOFF PASS, S5 and S7 on the GDS streamed without dates.
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
