@@ -140,3 +140,6 @@ whole sign-off run, and flat timing, the scan shift simulation, check-ir, check-
 floorplan check have not been run on it, so it does not yet replace T14. The layouts T15a to T15f
 were built from intermediate versions of the scripts in separate folders and are not kept; the
 flow on the main line now builds T15g's scripts.
+
+The routed picture of T15g is ``amu_route_t15g.png`` (the flow's picture step, reduced to
+480 pixels wide); the clock pin now stands at the middle of the north edge.
