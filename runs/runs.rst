@@ -64,6 +64,8 @@ Records
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
   T14 with the corrected limits.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
+* ``mutants.rst``: the mutants that S5 and S6 left alive, the tests that now catch four of
+  them, and why the other five are not caught.
 * ``top_clock.rst``: the census of the top's hold buffers on T14, their causes, and the layouts
   T15a to T15g (north clock entry, faster trunk, the pairs' aim computed by the flow).
 
