@@ -3,7 +3,8 @@ Opotiki-AMU design review
 
 The plan was reviewed before design work by working concrete cases through it, and each
 finding below was shown with its failing case. Findings R1 to R11 come from that review.
-The plan was amended, and a second review of the amended plan gave S1 to S6. Each fix is
+The plan was amended, and a second review of the amended plan gave R12 to R17 (S1 to S6 in earlier
+commits; the S names now belong to the sign-off runs). Each fix is
 part of Opotiki-AMU plan and Opotiki-AMU interface. Bench runs are named as in the
 testbench (``make bench``), model runs as ``make model`` names them (Opotiki-AMU protocol
 models), and P runs as in the runs table. Where a run covers only part of a case, the row
@@ -127,7 +128,7 @@ says which part is not exercised.
      - runs P01 and P02 (13,208 flip-flops a partition at 128 tags), P05 and P06 (dies of
        143.7 x 143.9 um and 332.8 x 530.0 um at 56%, channels 8.6 to 8.7 um). Cells stay
        at 2.0 times the plan's estimate in the partition and 2.6 times at the top.
-   * - S1
+   * - R12
      - The reset synchronizer's output fell as soon as the pin did, anywhere in the cycle,
        and drove every synchronous reset and the macro enable gating untimed. Flip-flops
        could enter reset at different edges, and an enable could fall inside a macro's
@@ -140,7 +141,7 @@ says which part is not exercised.
        each, no macro access after the reset takes hold, starting from random initial
        values), four-state run under ``make bench-4state`` (from unknown flip-flops, a
        core reset in traffic)
-   * - S2
+   * - R13
      - A group with no valid entry has a member count of zero. No request leaves and no
        response arrives, so the tag and its hazard entry are never freed and every later
        atomic to the line waits for ever.
@@ -151,7 +152,7 @@ says which part is not exercised.
        status 4, empty groups among random traffic, and a valid atomic right behind one
        or two empty groups on its line, decided after the error completion and within
        the hazard bound below)
-   * - S3
+   * - R14
      - A receiver returned its initial credits right after its own release. Where the
        link's far end left reset a few cycles later, those credits were lost and the link
        ran short of credits for good.
@@ -160,7 +161,7 @@ says which part is not exercised.
        keeps both ends of a link within ``RELEASE_SKEW``.
      - resets and core_reset runs (each link end released at a random skew of up to 8
        cycles either way, then the idle credit count of every link checked)
-   * - S4
+   * - R15
      - The 64-bit member request header had to hold tag, generation bit, opcode, port and a
        48-bit address, 65 bits, and had no room for the lane format that the member needs
        to apply the atomic.
@@ -175,7 +176,7 @@ says which part is not exercised.
        first arrival of 0xffffffff against 5 under unsigned, signed, float32 and mixed
        formats, checked on both member words and on the result, then traffic under all
        eight formats that comes back to the same member words)
-   * - S5
+   * - R16
      - Two core resets pass while a slow member holds a response. The generation bit is
        back to its old value, a new atomic holds the tag, and the old response combines
        into it.
@@ -187,7 +188,7 @@ says which part is not exercised.
        old responses dropped, no ingress credit before ``QUIET_CYCLES``), resets run
        (both resets together with the generation bit at 0, the old responses returned
        inside the quiet window and dropped), model run ``amu_messages``
-   * - S6
+   * - R17
      - Response credits are shared by the partitions. With each link returning
        AAAABBBBCCCCDDDD, all four links first serve partition A, and the responses for B,
        C and D wait in the shared entries although their partitions are idle.
@@ -203,7 +204,7 @@ R1 to R11 are fixed as the table states. R11's outlines are derived again from t
 synthesis, but the cells stay at 2.0 times the plan's estimate in the partition and 2.6
 times at the top, so the requirement's total of about 114,000 cells is not reached.
 
-Of the second review, S1 to S5 are fixed in the RTL and the specification. S6 is open. The
+Of the second review, R12 to R16 are fixed in the RTL and the specification. R17 is open. The
 burst run at commit f0822f5 absorbs 3200 responses per 1000 cycles in the spread traffic,
 against 4000 in the burst shape. Separate per-partition queues sized for full rate would
 hold about 27,600 flip-flops, more than all of the top's own storage, so the credits stay

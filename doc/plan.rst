@@ -359,7 +359,7 @@ links first serve one partition, so the other partitions' responses wait behind 
 credits. Separate queues sized for full rate, six entries of 288 bits for each partition
 on each link, would hold 16 x 6 x 288 = 27,648 flip-flops, more than all of the top's own
 storage. The case therefore stays open with its measured figure of 3200 responses per 1000
-cycles against 4000 for the burst (Opotiki-AMU design review, S6).
+cycles against 4000 for the burst (Opotiki-AMU design review, R17).
 
 Tags per bank
 ~~~~~~~~~~~~~
