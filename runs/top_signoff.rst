@@ -189,3 +189,13 @@ top, the command's partition nodes          3.43%    3.36%
 With the standard-cell pins or with ``make check-ir`` the levels add to at most 1.2% and 1.8%,
 within 3%. The command's verdict rests on the instance nodes, so ``amu:ir`` stands in
 ``signoff/pending`` as a tool row, and ``make check-ir`` stands in for it.
+
+Whole run 6 on T14 with the corrected limits (S8, cut off)
+---------------------------------------------------------
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d, commit 78889ef, layout T14, with
+the partition's run S7) ran alone on the machine for about three hours and was cut off by a
+machine stop while drc was still running. The stop also cleared the build folder, so the run
+left no report, no verdict and no record; none of its figures are used anywhere. The
+command's process tree reached 47.2 GB at four jobs about 45 minutes in, with 7 GB of it in
+swap. No whole top run with the corrected limits is on record.

@@ -9,26 +9,32 @@ hardened collection partition (`amu_collect`), with 28 SRAM macros.
 
 <img src="runs/amu_route.png" alt="Routed top level (layout T14): the north band with the hazard and group table macros, the four partitions below" width="260">
 
-The partition `amu_collect` is **signed off**: its whole sign-off runs S3 and S5 on layout P3
-ended in SIGNOFF PASS (S5 on the GDS that the top holds). The top `amu` is **not signed off**:
-its whole run S6 on layout T14 ended in SIGNOFF OPEN with 27 groups passed and power and IR
-drop open, since the sign-off command stops on an error there (pending `tool:` rows, with the
-project's own drop check standing in; see Status). Both levels are routed with no router
-violation and have GDS.
+The partition `amu_collect` is **signed off**: its whole run S7 on layout P3 ended in SIGNOFF
+PASS with the die-area goal of the locked limits (S3 and S5 before it on the same layout). The
+top `amu` is **not signed off**. With the corrected limits, its power and drop run on layout
+T14 passed power (225.1 mW) and failed the static drop only at one instance node for each
+partition (3.43% VDD), which is how the sign-off command models a partition, while every
+standard-cell pin of the same solution lies within 0.99%; that row is pending as a `tool:`
+row, with the project's own drop check standing in. The baseline whole run S8 on T14 was cut
+off by a machine stop before its verdict and left no report. The flow now builds the top's
+clock from the north edge (layout T15g), which passes the sign-off slack check with 43% fewer
+hold buffers than T14, but has no whole run yet (see Status). Both levels are routed with no
+router violation and have GDS.
 
 ## Targets
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the testbench runs at the
-commit named. S3 and S5 are the partition's third and fourth whole sign-off runs (SIGNOFF
-PASS, the same figures), T14 the top's routed layout and S6 the top's whole sign-off run on it
-(SIGNOFF OPEN: power and ir stop on the command's error; S4 on T12 gave the same slack).
-"Not yet" marks a target that no run has measured.
+commit named. S7 is the partition's fifth whole sign-off run (SIGNOFF PASS; S3 and S5 gave the
+same figures), T14 the top's routed layout, S6 the top's whole run on it (with the old limits)
+and "power run" the power and drop run on it with the corrected limits, and T15g the layout that the flow now builds, so far checked by the sign-off
+slack check and the project's port-register check only. "Not yet" marks a target that no run
+has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +88.5 ps top (sign-off, slack 42 of 42 items) | S5 at 0fdcff8; S6 at f3b3d6c |
-| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +31.2 ps SS, +7.4 ps FF (sign-off); flat +31.4 ps SS, +9.7 ps FF | S5, S6 |
-| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +76.1 ps SS, hold +9.7 ps FF; port registers within -25.7 / +25.9 ps of their mean at SS, -18.5 / +23.6 ps at FF | `make flat-timing`, `make port-skew`, P3 (S5) and T14 |
+| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +88.5 ps top (sign-off, slack 42 of 42 items); T15g +135.7 ps | S7 at 0c00014; S6 on T14; T15g at 1ebc3ae |
+| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +31.2 ps SS, +7.4 ps FF (sign-off); flat +31.4 ps SS, +9.7 ps FF; T15g +32.1 ps SS, +10.3 ps FF | S7, S6, T15g |
+| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +76.1 ps SS, hold +9.7 ps FF (T14); port registers within -25.7 / +25.9 ps of their mean at SS, -18.5 / +23.6 ps at FF on T14, +19.6 ps at SS and +18.0 ps at FF on T15g | `make flat-timing`, `make port-skew`, P3 with T14 and T15g |
 | scan shift 100 MHz | slack >= 0 | partition +5,532 ps, top +481.1 ps setup at SS (sign-off); chains flushed at both levels (`make scan-shift`, 17 of 17 top chains on T14) | S5, S6 |
 | ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | S6 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
@@ -40,12 +46,14 @@ PASS, the same figures), T14 the top's routed layout and S6 the top's whole sign
 | routing layers | partition M1-M5, top to M7, M8-M9 power | partition: 0 nets above M5 (sign-off) | S2 |
 | SLVT share | at most 35% per level | 0.1% partition, 3.5% top (`make check-vt`) | P3, T14 |
 | clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition, 32.6 ps top (sign-off) | S5, S6 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.18% (sign-off, with bench activity); top 1.60% VDD, 1.55% VSS at SS from the layout's bump-fed solution with the partitions at their recorded power (`make check-ir`, standing in: the sign-off's ir check stops on a tool error) | S5, T14 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.16% VDD, 0.18% VSS (sign-off, with bench activity); top: sign-off 0.99% VDD and 0.80% VSS at every standard-cell pin but 3.43% and 3.36% at the partitions' instance nodes (fails, pending `tool:`), 1.60% VDD and 1.55% VSS from the layout's own solution (`make check-ir`, standing in) | S7, power run on T14 |
+| power | reported | 41.5 mW partition; 225.1 mW top with its four partitions and eight memories (sign-off, typical corner, bench activity) | S7, power run on T14 |
+| die area | at most 20,700 um2 partition, 176,400 um2 top (outline at RTL freeze) | 20,686.8 um2 partition (sign-off goal passes), 176,384 um2 top (outline) | S7, T14 |
 | hazard latency | at most 4 cycles | 4 | bench `latency` at fc89ca9 |
 | write-back latency | at most 7 cycles | 6 | bench `latency` at fc89ca9 |
 | member requests | at least 950 per 1000 cycles | 1000 | bench `workload` at fc89ca9 |
 | responses, burst | at least 3800 per 1000 cycles | 4000 | bench `burst` at fc89ca9 |
-| responses, spread traffic | reported (second review, case 6) | 3200 | bench `burst` at fc89ca9 |
+| responses, spread traffic | reported (design review, R17) | 3200 | bench `burst` at fc89ca9 |
 | responses, interleaved tags | one per two cycles per partition | 506 per 1000 cycles | bench at fc89ca9 |
 | macro orientation | pins face the logic they serve | both levels pass (own check) | `make check-floorplan`, P3 and T12 |
 | withdrawn macro shape | referenced nowhere | no netlist instances it (`make check-withdrawn`) | 213ba22 |
@@ -63,7 +71,7 @@ Closed: the specification and its review table, three protocol models, the RTL o
 unit, the self-checking testbench (12 runs, all passing; line and branch coverage pass the
 sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
 synthesis, scan, clock trees, routing and GDS at both levels (GDS streamed without dates, so a
-rebuild gives the same bytes), the partition's whole sign-off (S3 and S5, SIGNOFF PASS,
+rebuild gives the same bytes), the partition's whole sign-off (S3, S5 and S7, SIGNOFF PASS,
 [runs/partition_route.rst](runs/partition_route.rst)), flat timing and the port-register
 check across the hierarchy ([runs/flat_timing.rst](runs/flat_timing.rst)),
 the scan shift simulation through all 4 partition chains and all 17 top chains, and the
@@ -71,24 +79,36 @@ hand-off views of both levels (`make handoff`).
 
 Open:
 
-- The top's whole sign-off run S6 on T14 passed lock, size, structure, placement, design,
-  equiv, crossings, grid, parasitics, electrical, slack (42 of 42), corners, lvs, coverage,
-  rtl, macros, bench, routing, gatesim, exceptions, constrained, clocks, sdc, mutants, drc,
-  levels and goals, and ended in SIGNOFF OPEN ([runs/top_signoff.rst](runs/top_signoff.rst)):
-  power and ir (pending, `tool:`) stop with "power.macro_mw: fakeram7_256x32 must be a macro
-  of the layout", since the top's locked limits name that memory, which stands only inside
-  the partitions. The project's own check `make check-ir` stands in: the layout's bump-fed
-  drop is 1.60% on VDD and 1.55% on VSS at the slow corner, with each partition at its
-  recorded 41.5 mW, against the top's 2.0% share. No power figure exists for the top.
-- The port registers across the hierarchy pass on T14 with 4.1 ps to spare at SS: the top's
-  own port registers spread over 51.6 ps of the 60 ps window, and the taps are aimed by a
-  figure measured on T13 ([runs/top_route.rst](runs/top_route.rst)); a layout whose tree
-  changes needs that figure measured again.
-- The top takes 9,530 hold buffers on T12 to T14 (6,667 on T11, about 19,000 before scan chains
-  followed their clock gates); of the 4,334 that global routing adds, 2,921 end on crossbar data
-  pins, and where their chains start is not traced ([runs/top_route.rst](runs/top_route.rst)).
+- The top's power and drop run on T14 with the corrected limits
+  ([runs/top_signoff.rst](runs/top_signoff.rst)) failed on the static drop. The sign-off
+  command solves the top's grid with each partition as one instance node on M1 at its centre,
+  where the partition has no pin, and reads 3.43% on VDD and 3.36% on VSS there; in the same
+  solution every standard-cell pin lies within 0.99% and 0.80%. `amu:ir` stands in
+  `signoff/pending` as a `tool:` row, and `make check-ir` (the layout's own solution, each
+  partition's current spread over its straps) stands in at 1.60% and 1.55% of the slow
+  corner's supply against the top's 2.0% share. The top's power is 225.1 mW. The baseline
+  whole run S8 on T14 was cut off by a machine stop before its verdict and left no report, so
+  no whole top run with the corrected limits is on record.
+- The flow now builds T15g ([runs/top_clock.rst](runs/top_clock.rst)): `clk_core` enters at
+  the north edge above the band, the trunk is faster, the partitions' taps are aimed by a
+  figure the flow computes from both levels' port registers, and hold repair keeps 90 ps of
+  setup slack. On T15g the top takes 5,411 hold buffers (T14 9,530), the clock reaches the
+  top's registers at 271.0 ps at FF (T14 380.9), the port registers across the hierarchy stay
+  within 19.6 ps of their mean at SS (T14 25.9; limit 30), and every sign-off slack is at or
+  above T14's. T15g has had no whole sign-off run, flat timing, scan shift simulation or drop
+  check yet, so T14 remains the top's reference layout. The main build folder is rebuilt from
+  these scripts next, and T15g's figures are to be confirmed on that rebuild.
+- Each response and ingress input still needs about two hold buffers: the 5% derates on both
+  clock paths of a port, which share nothing with the reference register, come to about 27 ps
+  at 271 ps of latency, more than the port and its input buffer give.
+- Of the nine mutants that S5 and S6 left alive, four are caught by new tests and five are
+  not: four look equivalent or unreachable, one is not proved either way
+  ([runs/mutants.rst](runs/mutants.rst)). No whole run has measured the new bench's mutant
+  figures.
+- At four jobs the top's whole run reached 47.2 GB in the command's process tree, so `make
+  signoff` runs the top at two jobs; that run's peak has not been measured.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
-- The spread-traffic case of the second review stays open with the figure above
+- The spread-traffic case of the design review (R17) stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
 
 ## Use
@@ -112,6 +132,7 @@ floorplan and macro checks, each seen to fail once on a planted fault.
 | `make check-vt LEVEL=amu` | SLVT share of the level's cells |
 | `make check-ir`, `make check-bumps` | the top's bump-fed drop against its share; the sign-off's bump list against the layout's |
 | `make flat-timing`, `make port-skew` | timing and port-register clock arrival across the hierarchy |
+| `make hold-census` | where the top's hold buffers end and what each class of path needs (analysis; `CENSUS_RUN=` a sign-off run folder) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
 | `make handoff` | GDS, netlist, parasitics, constraints, partition views and pin order in `build/handoff/` |
 
