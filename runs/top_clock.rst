@@ -132,14 +132,29 @@ of latency come to about 27 ps, and with uncertainty and hold time a port path n
 against the 20 ps of its port and input buffer. Below that, only less latency helps, and the lower
 partitions' own 241 ps now set it.
 
-Not done on T15g
-----------------
+T15g rebuilt on the main line
+-----------------------------
 
-T15g has had the sign-off slack check, the census and the port-register check only. It has no
-whole sign-off run, and flat timing, the scan shift simulation, check-ir, check-bumps and the
-floorplan check have not been run on it, so it does not yet replace T14. The layouts T15a to T15f
-were built from intermediate versions of the scripts in separate folders and are not kept; the
-flow on the main line now builds T15g's scripts.
+The build folder was cleared by a machine stop, and ``make gds LEVEL=amu THREADS=4`` at commit
+10aa2b3 (scripts of 1ebc3ae) rebuilt both levels from nothing in about seven minutes. The top came
+out as T15g: 3,619 hold buffers after the tree and 1,792 after global routing (5,411 in all), and
+the flow's final setup slack +125.57 ps, both as in the side build. The project's own checks on
+this rebuild:
+
+================================  ======================================================
+check                             result on T15g
+================================  ======================================================
+``make check-floorplan``          PASS, 56.7% of the core, 17 of 17 chains traced
+``make check-bumps``              PASS, the sign-off bump list equals the layout's
+``make check-ir``                 PASS, 1.53% VDD and 1.52% VSS at SS (T14 1.60%, 1.55%)
+``make check-vt``                 PASS, SLVT 4.6% of cells (T14 3.5%)
+``make scan-shift``               PASS, 17 of 17 chains flushed (484 s)
+``make bench-4state``             BENCH PASS
+================================  ======================================================
+
+Flat timing and the whole sign-off run need the sign-off run's netlist and parasitics, and
+follow in ``top_signoff.rst``. The layouts T15a to T15f were built from intermediate versions of
+the scripts in separate folders and are not kept.
 
 The routed picture of T15g is ``amu_route_t15g.png`` (the flow's picture step, reduced to
 480 pixels wide); the clock pin now stands at the middle of the north edge.
