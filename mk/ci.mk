@@ -50,9 +50,11 @@ check-withdrawn-fault:
 	echo "check-withdrawn-fault: the check rejected the planted netlist, as it must"
 
 # CI
-CI_STEPS := \
-  signoff-quick@amu \
-  signoff-quick@amu_collect \
+# Three lanes run side by side, each a sequence of steps: the two levels' quick sign-off checks, whose
+# bench, coverage and mutant runs take most of the time, and the layout and early checks. The lanes
+# share no build folder. Every step runs even after a failure, and the target fails if any step failed.
+CI_LANE_1 := signoff-quick@amu
+CI_LANE_2 := \
   place@amu_collect \
   equivalence@amu_collect \
   synth@amu \
@@ -61,25 +63,43 @@ CI_STEPS := \
   check-floorplan@amu_collect \
   check-floorplan-fault@amu_collect \
   check-withdrawn@all \
-  check-withdrawn-fault@all
+  check-withdrawn-fault@all \
+  signoff-quick@amu_collect
+CI_STEPS := $(CI_LANE_1) $(CI_LANE_2)
 
-.PHONY: test
+.PHONY: test ci-lane
 test:
+	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; summary=""; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_1)" THREADS=$(THREADS) > $(BUILD)/ci/lane1.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_2)" THREADS=$(THREADS) > $(BUILD)/ci/lane2.log 2>&1 & \
+	wait; \
+	cat $(BUILD)/ci/lane1.log $(BUILD)/ci/lane2.log; \
+	passed=0; failed=0; \
+	echo; \
+	echo "=== SUMMARY"; \
 	for step in $(CI_STEPS); do \
+	  result=$$(cat $(BUILD)/ci/$${step%@*}-$${step#*@}.result 2>/dev/null || echo "FAIL  $$step  (no result)"); \
+	  echo "$$result"; \
+	  case "$$result" in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test $$failed -eq 0
+
+# One lane's steps in order; each writes its log and a result line that the summary reads
+ci-lane:
+	@for step in $(CI_LANE); do \
 	  target=$${step%@*}; \
 	  level=$${step#*@}; \
 	  log=$(BUILD)/ci/$$target-$$level.log; \
 	  echo "=== $$target $$level"; \
-	  if $(MAKE) --no-print-directory $$target LEVEL=$$level THREADS=$(THREADS) 2>&1 | tee $$log; then \
-	    passed=$$((passed + 1)); summary="$$summary\nPASS  $$target $$level"; \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target LEVEL=$$level THREADS=$(THREADS) > $$log 2>&1; then \
+	    result="PASS  $$target $$level"; \
 	  else \
-	    failed=$$((failed + 1)); summary="$$summary\nFAIL  $$target $$level  (log $$log)"; \
+	    result="FAIL  $$target $$level  (log $$log)"; \
 	  fi; \
-	done; \
-	echo; \
-	echo "=== SUMMARY"; \
-	echo -e "$$summary" | tail -n +2; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	  tail -n 30 $$log; \
+	  echo "$$result  $$(( $$(date +%s) - begin )) s" | tee $(BUILD)/ci/$$target-$$level.result; \
+	done
