@@ -102,36 +102,125 @@ the shift mode both clocks run at 100 MHz, and the 17 scan chains run from ``sca
 Pin order
 ---------
 
-``make handoff`` writes the pin order from the final routed top (``scripts/pin_order.py``
-reading its DEF), so that it always matches the layout: every pin of the west and east
-edges in order from north to south, with its bit, layer and position, in
-``build/handoff/amu/amu_pin_order.txt``. The west and east pins stand within the north
-band, the part of each edge above the partitions, about 216 um long.
+``make handoff`` writes the pin order of each level from its routed DEF
+(``scripts/pin_order.py``), so that it always matches the layout, as
+``build/handoff/LEVEL/LEVEL_pin_order.txt``. The file is plain text. A few comment lines
+(``#``) give the die corners and the number of pins on each edge, and every other line holds
+one pin, with whitespace between the columns:
+
+======  ===========================================================
+column  content
+======  ===========================================================
+pin     port name with its bit, as in the netlist (``req_flit[117]``)
+edge    ``west``, ``east``, ``north`` or ``south``
+layer   metal layer of the pin shape
+x_um    x of the pin shape's centre, in um from the die origin
+y_um    y of the pin shape's centre, in um from the die origin
+======  ===========================================================
+
+The edges follow in the order west, east, north, south. West and east pins are listed from
+north to south, north and south pins from west to east. The placer orders the pins along an
+edge by the logic behind them, so the buses of one edge are interleaved and a bus is not in
+bit order. A neighbor must take the order from the file, not from the port list.
+
+=====  ============================================  =====  ======
+edge   ports of ``amu``                              pins   layers
+=====  ============================================  =====  ======
+west   ``req_*``, ``cpl_*``                          548    M4, M6
+east   ``mreq_*``, ``rsp0_*`` to ``rsp3_*``          1482   M4, M6
+north  ``clk_core``, ``clk_ring``, ``rst_ring_n``,   165    M5, M7
+       ``ring_in_*``, ``ring_out_*``
+south  ``rst_core_n``, ``scan_en``, ``test_mode``,   37     M5, M7
+       ``scan_in``, ``scan_out``
+=====  ============================================  =====  ======
+
+The west and east pins stand within the north band, the part of each edge above the
+partitions, about 216 um long. ``clk_core`` enters at the north edge centre, with the ring
+ports on either side of it. The neighbors should face the block as follows, so that every
+link crosses the channel straight and the routes of one link do not cross each other:
+
+- The ingress crossbar and the completion receiver sit on the west edge. They place their
+  ``req_`` and ``cpl_`` pins on their own east edge at the heights of the block's west pins,
+  in the same north-to-south order and on the layers that the file gives.
+- The member crossbar sits on the east edge and places its ``mreq_`` and ``rspK_`` pins on
+  its own west edge in the same way, facing the block's east pins.
+- The ring enters and leaves at the north edge. The unit before the block on the ring drives
+  ``ring_in_*`` and the unit after it takes ``ring_out_*``, both from the north, in the
+  west-to-east order of the file.
+
+Every pin of the partition ``amu_collect`` stands on its north edge, facing the top's
+crossbar and completion arbiter. Its file serves the top's floorplan, and chip integration
+does not need it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and copies their views into
+``make handoff`` builds both levels to GDS and writes their views into
 ``build/handoff/LEVEL/``. Each timing view is written in a session of its own corner, from
 the routed database with its extracted parasitics and from the functional constraints
 without the port drivers, so that no arc carries a driver's delay. The top's views hold the
 partitions as their own views of the same corner.
 
-=========  ====================================================  ==========================================
-view       ``amu``                                               ``amu_collect``
-=========  ====================================================  ==========================================
-GDS        merged layout with the partitions' GDS                merged layout (the memories have no GDS)
-LEF        abstract with pins on M4 to M7 and supply on M8, M9   abstract with pins and supply on M5
-Liberty    timing model at the slow, typical and fast corners    the same, as the top's flow reads it
-netlist    final Verilog with scan stitched, partitions as       final Verilog with scan stitched
-           cells
-SPEF       extracted parasitics of the final layout              extracted parasitics of the final layout
-SDC        constraints for ``func`` and ``shift``                constraints for ``func`` and ``shift``
-pin order  west and east edges, as above                         all edges
-=========  ====================================================  ==========================================
+=========================  ================================================================
+file                       content
+=========================  ================================================================
+``LEVEL.gds``              merged layout of the routed level
+``LEVEL.lef``              abstract with pins, obstructions and supply
+``LEVEL_CORNER.lib``       timing model at each corner that sign-off times (``slow``,
+                           ``typical``, ``fast``)
+``LEVEL.v``                final netlist with scan stitched, without supply pins or physical
+                           cells
+``LEVEL_pg.v``             final netlist with supply pins on every instance, taps, fillers and
+                           decaps included
+``LEVEL_CORNER.spef``      parasitics at each extraction corner (``slow``, ``typical``,
+                           ``fast``)
+``LEVEL_MODE.sdc``         stand-alone constraints of each mode (``func``, ``shift``)
+``LEVEL_pin_order.txt``    pin order, as above
+``MANIFEST.txt``           every file with its size in bytes and its source, and each level's
+                           sign-off verdict
+=========================  ================================================================
 
-The timing model writer leaves out exceptions given with ``-through`` or ``-to``, which in the top's constraints
-are the bounded delays between ``clk_core`` and ``clk_ring``; the model is then tighter
-than the block, not looser. The macros have a typical timing view only. Figures that rest
-on them carry a 10% derate and are estimates. Which level is signed off, and on which run,
-stands in the README's status.
+The levels differ as follows:
+
+- The top's GDS holds the partitions' GDS, and its netlists hold the partitions as cells. The
+  partition's GDS holds no memory layout, since the memories have no GDS.
+- The top's abstract has its pins on M4 to M7 and its supply on M8 and M9. The partition's has
+  pins and supply on M5.
+
+The netlist without supply pins is the router's final netlist. The one with supply pins is
+written from the routed database with OpenROAD's ``write_verilog -include_pwr_gnd``, and is
+the one to use for layout-versus-schematic.
+
+The parasitics come from the sign-off run's own extraction of the routed layout
+(``build/signoff/LEVEL/parasitics/``, files ``SS.spef``, ``TT.spef`` and ``FF.spef``), one
+file for each of the slow, typical and fast corners. ASAP7 has one set of extraction rules,
+so the three files carry the same parasitics. A level that has no sign-off run of its current layout gets the layout's own extraction at every
+corner instead, and the manifest names that source.
+
+The committed constraints count each port budget from the mean clock arrival at the port
+registers through a procedure of the sign-off command, which an integrator does not have.
+The hand-off constraints are therefore resolved on the routed level. Each mode's files are
+read in the order that sign-off reads them, on the routed database with the slow corner's
+libraries and parasitics and the clock tree propagated, and written back with OpenROAD's
+``write_sdc`` without a date. The written file holds plain clocks, uncertainty, derates,
+drivers and loads, case analysis, port delays and exceptions, and sources no other file. Each
+port delay names the clock pin of the register nearest the mean arrival at the slow corner as
+its reference pin, and that register serves every corner.
+
+- ``LEVEL_func.sdc`` holds the functional constraints together with the mission setting
+  (``scan_en`` and ``test_mode`` low), which sign-off reads as one mode.
+- ``LEVEL_shift.sdc`` holds the shift mode, with both held high.
+
+``write_sdc`` keeps no comments, so the written reasons for the exceptions stand only in the
+committed constraints. We read each written file in a fresh session on layouts P3 and T15g
+(the partition with its sign-off extraction, the top with the layout's own), and it gave the
+same count of unconstrained endpoints and the same worst setup and hold slack at the slow
+corner as the committed files, at both levels and in both modes (for example +99.174 ps setup
+and +31.524 ps hold on the partition's functional mode, +123.476 ps and +27.568 ps on the
+top's).
+
+The timing model writer leaves out exceptions given with ``-through`` or ``-to``, which in
+the top's constraints are the bounded delays between ``clk_core`` and ``clk_ring``. The model
+is then tighter than the block, not looser. The macros have a typical timing view only.
+Figures that rest on them carry a 10% derate and are estimates. Which level is signed off,
+and on which run, stands in the README's status and in the manifest.

@@ -53,24 +53,84 @@ signoff:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of both levels, the abstract and timing views of both levels
-# (the partition's for the top, the top's for chip integration), and the pin order of both.
+# Both levels from the routed layout, their views and the sign-off run: GDS, abstract, timing views at every
+# sign-off corner, netlists without and with supply pins, parasitics at each extraction corner, stand-alone
+# constraints for each mode and the pin order. Every file is recorded with its source for the manifest.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_SOURCES = $(HANDOFF_WORK)/sources.txt
+HANDOFF_LEVELS = amu_collect amu
 ROUTED = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+LEVEL_VIEWS = $(BUILD)/$(1)/views
+SIGNOFF_RUN = $(BUILD)/signoff/$(1)
+
+# Place one file in the hand-off, then record where it came from
+handoff_copy = cp $(1) $(HANDOFF)/$(2); printf '%s\t%s\n' "$(2)" "$(1)" >> $(HANDOFF_SOURCES)
+handoff_note = printf '%s\t%s\n' "$(1)" "$(2)" >> $(HANDOFF_SOURCES)
 
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory top-views LEVEL=amu THREADS=$(THREADS)
-	rm -rf $(HANDOFF)
-	for level in amu_collect amu; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(call ROUTED,$$level)/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(call ROUTED,$$level)/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(call ROUTED,$$level)/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/func_scan_off.sdc $(HANDOFF)/$$level/; \
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+
+# Layout, abstract and timing views
+	for level in $(HANDOFF_LEVELS); do \
+	  $(call handoff_copy,$(call ROUTED,$$level)/6_final.gds,$$level/$$level.gds); \
+	  $(call handoff_copy,$(call LEVEL_VIEWS,$$level)/$$level.lef,$$level/$$level.lef); \
+	  for corner in slow typical fast; do \
+	    $(call handoff_copy,$(call LEVEL_VIEWS,$$level)/$${level}_$$corner.lib,$$level/$${level}_$$corner.lib); \
+	  done; \
 	done
-	cp $(BUILD)/amu_collect/views/amu_collect.lef $(BUILD)/amu_collect/views/amu_collect_*.lib $(HANDOFF)/amu_collect/
-	cp $(BUILD)/amu/views/amu.lef $(BUILD)/amu/views/amu_*.lib $(HANDOFF)/amu/
-	python3 scripts/pin_order.py $(call ROUTED,amu)/6_final.def $(HANDOFF)/amu/amu_pin_order.txt
-	python3 scripts/pin_order.py $(call ROUTED,amu_collect)/6_final.def $(HANDOFF)/amu_collect/amu_collect_pin_order.txt
-	ls -l $(HANDOFF)/*
+
+# Parasitics
+# The sign-off run extracts each corner itself. A level without such a run, or with a run older than its
+# layout, hands off the layout's own extraction at every corner, and the manifest says so.
+	for level in $(HANDOFF_LEVELS); do \
+	  parasitics=$(call SIGNOFF_RUN,$$level)/parasitics; \
+	  for corner in slow:SS typical:TT fast:FF; do \
+	    spef=$$parasitics/$${corner#*:}.spef; \
+	    if [ ! -d $$parasitics ] || [ $$parasitics -ot $(call ROUTED,$$level)/6_final.def ]; then \
+	      spef=$(call ROUTED,$$level)/6_final.spef; \
+	    fi; \
+	    $(call handoff_copy,$$spef,$$level/$${level}_$${corner%:*}.spef); \
+	  done; \
+	done
+
+# Netlists without and with supply pins
+	for level in $(HANDOFF_LEVELS); do \
+	  $(call handoff_copy,$(call ROUTED,$$level)/6_final.v,$$level/$$level.v); \
+	  HANDOFF_DB=$(call ROUTED,$$level)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$$level/$${level}_pg.v \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/handoff/write_netlist.tcl \
+	    > $(HANDOFF_WORK)/$${level}_pg.log 2>&1; \
+	  $(call handoff_note,$$level/$${level}_pg.v,written by scripts/handoff/write_netlist.tcl from $(call ROUTED,$$level)/6_final.odb); \
+	done
+
+# Stand-alone constraints
+# Each mode is resolved on the routed level at the slow corner and written without the sign-off's own
+# procedures. A written file that still sources one fails the target.
+	for level in $(HANDOFF_LEVELS); do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; \
+	  if [ $$level = amu ]; then libs="$$libs $(VIEW_DIR)/amu_collect_slow.lib"; fi; \
+	  for mode in func shift; do \
+	    sdc=constraints/$${level}_$$mode.sdc; \
+	    if [ $$mode = func ]; then sdc="$$sdc constraints/func_scan_off.sdc"; fi; \
+	    HANDOFF_LIBS="$$libs" HANDOFF_DB=$(call ROUTED,$$level)/6_final.odb \
+	      HANDOFF_SPEF=$(HANDOFF)/$$level/$${level}_slow.spef HANDOFF_SDC="$$sdc" \
+	      HANDOFF_OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
+	      $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/handoff/write_sdc.tcl \
+	      > $(HANDOFF_WORK)/$${level}_$$mode.sdc.log 2>&1; \
+	    if grep -n '^[[:space:]]*source[[:space:]]' $(HANDOFF)/$$level/$${level}_$$mode.sdc; then \
+	      echo "handoff: $$level $$mode constraints still source a file"; exit 1; \
+	    fi; \
+	    $(call handoff_note,$$level/$${level}_$$mode.sdc,written by scripts/handoff/write_sdc.tcl from $$sdc on $(call ROUTED,$$level)/6_final.odb); \
+	  done; \
+	done
+
+# Pin order and manifest
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/pin_order.py $(call ROUTED,$$level)/6_final.def $(HANDOFF)/$$level/$${level}_pin_order.txt; \
+	  $(call handoff_note,$$level/$${level}_pin_order.txt,written by scripts/pin_order.py from $(call ROUTED,$$level)/6_final.def); \
+	done
+	python3 scripts/handoff/manifest.py $(HANDOFF) $(HANDOFF_SOURCES) --build $(BUILD)
+	cat $(HANDOFF)/MANIFEST.txt
