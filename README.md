@@ -116,7 +116,13 @@ Open:
 `make test` is the test command. It runs what CI runs: the sign-off command's lock, design,
 bench, mutant and coverage checks on both levels, synthesis and placement of the partition, equivalence
 of its placed netlist with the RTL, the early sign-off check on both levels, and the project's
-floorplan and macro checks, each seen to fail once on a planted fault.
+floorplan and macro checks, each seen to fail once on a planted fault. The steps run in two lanes
+side by side (the top's quick checks in one, the partition's layout, early and own checks and
+then its quick checks in the other), and the summary lists every step with its time. From a
+fresh clone with an empty HOME at a3a3e58, `.ci/run` passed 11 of 11 steps in 28 minutes, with
+the partition's whole sign-off run beside it on the machine, and its process tree peaked at
+37.2 GB. Run one after the other, the same steps took 51.6 minutes under that load (10aa2b3)
+and 37 to 39 minutes alone.
 
 | command | what it does |
 | --- | --- |
@@ -134,7 +140,7 @@ floorplan and macro checks, each seen to fail once on a planted fault.
 | `make flat-timing`, `make port-skew` | timing and port-register clock arrival across the hierarchy |
 | `make hold-census` | where the top's hold buffers end and what each class of path needs (analysis; `CENSUS_RUN=` a sign-off run folder) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
-| `make handoff` | GDS, netlist, parasitics, constraints, partition views and pin order in `build/handoff/` |
+| `make handoff` | GDS, abstracts, timing views, netlists with and without supply pins, parasitics, stand-alone constraints and pin order of both levels, with a manifest, in `build/handoff/` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
