@@ -126,3 +126,23 @@ SIGNOFF PASS, 28 groups, goals included (die area 20,686.8 um2). Every timing, p
 figure equals S5's, and the command's record in ``runs/signoff.csv`` did not change. Its report
 now stands in ``build/signoff/amu_collect``, the folder that a whole run writes by default and
 that the top's levels check reads.
+
+Whole run 6 (S9) on the rebuilt P3
+----------------------------------
+
+A machine stop cleared the build folder. The flow rebuilt P3 from the committed scripts, and
+``signoff run signoff/amu_collect.toml -j 4 --record`` ran whole on it at commit 10aa2b3
+(signoff 1.6d), beside two CI trials and, in its last 25 minutes, the top's whole run: 2 h 19
+min, at most 13.8 GB in the command's process tree. Report summary::
+
+    PASS  lock, size, structure, grid, design, placement, crossings, equiv, lvs, parasitics,
+          electrical, slack (36 of 36), corners, rtl, routing, bench (15 of 15), macros,
+          coverage, exceptions, constrained, clocks, sdc, power, ir, drc, gatesim, mutants, goals
+    N/A   antenna, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS amu_collect: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every timing and drop figure equals S7's: setup func SS / TT +99.8 / +249.9 ps, hold func SS /
+TT / FF +31.4 / +20.3 / +12.4 ps, port register skew 18.7 ps at SS (0 of 642 over 58.8 ps),
+clock pin slew 57.96 ps, drop 0.16% VDD and 0.18% VSS. Mutants caught 28 of 30 and 19 of 20.
+Power is 41.50 mW (S7 41.48), since the bench's workload run now ends with the entry sweeps;
+that is the one figure that the record in ``runs/signoff.csv`` changed.

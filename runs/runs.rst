@@ -33,6 +33,7 @@ T15c   amu          routed          d4adec9*     +58.3     0       +10.4     non
 T15e   amu          routed          dd2dbc3*     +118.8    0       +8.8      none      --     --
 T15f   amu          routed          dd2dbc3*     +101.5    0       +9.9      none      --     --
 T15g   amu          routed          1ebc3ae      +125.6    0       +10.3     none      --     --
+S9     amu_collect  sign-off        10aa2b3      +99.8     0       +12.4     --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -56,8 +57,9 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 5 (S2, S3, S5 and
-  S7 in the table); S3, S5 and S7 are SIGNOFF PASS, S5 and S7 on the GDS streamed without dates.
+* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 6 (S2, S3, S5, S7
+  and S9 in the table); S3, S5, S7 and S9 are SIGNOFF PASS, S5, S7 and S9 on the GDS streamed
+  without dates (S9 on P3 rebuilt after the build folder was cleared).
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5

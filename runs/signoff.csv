@@ -32,7 +32,7 @@ amu_collect,excepted_endpoints,0
 amu_collect,exceptions,4
 amu_collect,hold_slack_ns,0.012418
 amu_collect,period_ns,1.176
-amu_collect,power_mw,41.4781
+amu_collect,power_mw,41.4977
 amu_collect,setup_slack_ns,0.099846
 amu_collect,synth_cells,48638
 amu_collect,timed_endpoints,54088
