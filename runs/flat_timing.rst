@@ -115,3 +115,34 @@ registers' means are 639.4 ps for the top and 643.2 to 645.1 ps for the four par
 Between the third and fourth runs, the flat func sessions on T13 (taps aimed at the top's port
 registers' mean) put the partitions 3.7 to 5.6 ps before the top's port registers and the group
 at -21.6 / +30.0 ps (the latest on the crossbar); that run was stopped after those sessions.
+
+Fifth run: layouts P3 and T15g
+------------------------------
+
+``make flat-timing`` and ``make port-skew`` at commit eabcdcd on P3 (netlist and parasitics from
+its whole run S9) and on the rebuilt T15g (from the top's whole run S10, read while that run
+went on, once its parasitics were written).
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +99.8       +99.8 / +135.8          +31.4      +31.4 / +32.1
+func FF             +346.7      +292.4 / +353.9         +10.2      +12.4 / +10.2
+shift SS            +679.2      +5532.6 / +679.2        +31.4      +31.4 / +32.1
+shift FF            +920.5      +5726.1 / +920.5        +10.2      +12.4 / +9.7
+==================  ==========  ======================  =========  ======================
+
+Both checks pass, and flat setup is now the partition's own (T14: +76.1 ps flat). The flat port
+group (5,835 registers) lies within -11.4 / +20.8 ps of its mean of 447.9 ps at SS and -14.2 /
++20.5 ps of 274.8 ps at FF, in both modes, so the margin to the 30 ps limit is 9.2 ps at SS and
+9.5 ps at FF, against 4.1 ps on T14. The latest registers are ``u_collect2``'s (468.7 ps at SS,
+295.3 ps at FF). The top's own port registers spread over 29.8 ps at SS (436.5 to 466.3 ps) and
+23.2 ps at FF, about half of the 60 ps window (T14: 51.6 ps).
+
+By instance, the port registers' mean arrivals at SS are 447.5 ps for the top and 446.8 to
+449.8 ps for the partitions, but at FF 270.4 ps for the top against 276.1 to 284.3 ps for the
+partitions: the partitions' insertion shrinks less from SS to FF than the top's trunk does, and
+the pairs are aimed at the slow corner. The aim of at least 10 ps to spare is missed by 0.8 ps
+at SS and 0.5 ps at FF. The side build of T15g had read +19.6 and +18.0 ps from a sign-off
+timing run alone; that build is gone, and the cause of the 1 to 2.5 ps difference was not
+found.
