@@ -24,6 +24,22 @@ Clocks and resets
   comes six or seven ``clk_core`` edges after ``rst_core_n`` rises.
 - The ring controller and every unit on the ring share ``rst_ring_n``.
 
+The clocks enter at the top's north edge, ``clk_core`` at its centre. Their insertion in
+the routed layout (T15g with P3, flat timing of sign-off runs S9 and S10, the mean arrival
+at the port registers) is:
+
+=========  ==========================  ==========  ==========
+clock      registers                   SS          FF
+=========  ==========================  ==========  ==========
+clk_core   top's port registers        447.5 ps    270.4 ps
+clk_core   partitions' port registers  446.8 to    276.1 to
+                                       449.8 ps    284.3 ps
+clk_ring   ring registers              110.2 ps    59.5 ps
+=========  ==========================  ==========  ==========
+
+The port budgets below count from these means, so a neighbor does not add the block's
+insertion to its own budget.
+
 Links
 -----
 
@@ -68,6 +84,36 @@ Register ring
 - After a core reset the block answers with status 1 until its ingress credits start,
   ``QUIET_CYCLES`` cycles after the release. The group table and the lane formats keep what
   was loaded, and are undefined after power-up until loaded.
+
+Power and supply
+----------------
+
+The block has one supply, VDD at 0.7 V, with VSS. Power at the typical corner with the
+testbench's workload activity is 41.5 mW for each partition (sign-off run S9) and 225.1 mW
+for the whole block, of which 199.6 mW lies in the four partitions and eight memories
+(power run on layout T14). The specification gives the drop 3% of the supply in all, of which
+1.0% is the partition's and 2.0% the top's.
+
+============================================  ========  ========
+drop at the slow corner                       VDD       VSS
+============================================  ========  ========
+partition, sign-off run S9                    0.16%     0.18%
+top, the layout's own solution (T15g)         1.53%     1.52%
+============================================  ========  ========
+
+The chip feeds the block from bumps on M9. One VDD and one VSS bump stand in every 40 um by
+40 um tile, VDD at the tile's centre and VSS at its corner, each on the nearest M9 strap of
+its net (126 of each on the 332.8 um by 530.0 um die). The list of bump positions is part
+of the top's sign-off configuration.
+
+Known limits
+------------
+
+- The response links' credits are shared by the four partitions (design review R17). In
+  the spread traffic, where each link returns the four partitions' responses in turn, the
+  block absorbs 3200 responses per 1000 cycles against 4000 in a burst.
+- Every macro timing figure rests on the memories' typical view with a 10% derate, and is an
+  estimate.
 
 Outline
 -------
