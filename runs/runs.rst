@@ -34,6 +34,7 @@ T15e   amu          routed          dd2dbc3*     +118.8    0       +8.8      non
 T15f   amu          routed          dd2dbc3*     +101.5    0       +9.9      none      --     --
 T15g   amu          routed          1ebc3ae      +125.6    0       +10.3     none      --     --
 S9     amu_collect  sign-off        10aa2b3      +99.8     0       +12.4     --        0      --
+S10    amu          sign-off        a3a3e58      +135.7    0       +10.3     --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -64,7 +65,8 @@ Records
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
-  T14 with the corrected limits.
+  T14 with the corrected limits, the cut run S8, and whole run 7 on T15g (S10; SIGNOFF OPEN,
+  ir open on its tool row).
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 * ``mutants.rst``: the mutants that S5 and S6 left alive, the tests that now catch four of
   them, and why the other five are not caught.

@@ -199,3 +199,43 @@ machine stop while drc was still running. The stop also cleared the build folder
 left no report, no verdict and no record; none of its figures are used anywhere. The
 command's process tree reached 47.2 GB at four jobs about 45 minutes in, with 7 GB of it in
 swap. No whole top run with the corrected limits is on record.
+
+Layout T15g, whole run 7 (S10)
+------------------------------
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d) on the rebuilt T15g at commit
+a3a3e58, with the partition's run S9 (whose last 25 minutes overlapped it) and, in its first
+hour, flat timing beside it: 3 h 24 min, at most 47.5 GB in the command's process tree (29
+minutes in, 6.4 GB of it in swap). Times in seconds from the start::
+
+    PASS  lock, size, structure, placement, design, crossings (1331), grid (1720), lvs (1897),
+          equiv (7147), bench 16 of 16, coverage, rtl, parasitics, electrical, slack 42 of 42
+          (7410), corners, macros 15 of 15, power (7470), gatesim 24 of 24 (8249), exceptions,
+          clocks 16 of 16, constrained, sdc (9009), routing (9643), mutants (11019),
+          drc 3 of 3 (12235), levels, goals 5 of 5
+    OPEN  ir           0 of 2 items passed, 8190 s
+            fail drop/VDD: 3.4277 % (at most 2), 24 mV at u_collect0 (89.688, 232.072) [open: tool: ...]
+            fail drop/VSS: 3.3581 % (at most 2), 23.5 mV at u_collect1 (241.896, 232.06) [open: tool: ...]
+    N/A   antenna, frozen, rebuilt, faults, record
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==========  ==========  ==========  ==========================
+slack                       SS          TT          FF          T14 (S6) SS / TT / FF
+==========================  ==========  ==========  ==========  ==========================
+setup, func                 +135.7 ps   +280.1 ps   +353.3 ps   +88.5 / +250.7 / +321.0
+hold, func                  +32.1 ps    +19.2 ps    +10.3 ps    +31.2 / +17.1 / +7.4
+setup, shift                +679.2 ps   +834.6 ps   +920.5 ps   +481.1 / +700.4 / +824.7
+hold, shift                 +32.1 ps    +19.2 ps    +10.3 ps    +31.2 / +17.1 / +7.4
+==========================  ==========  ==========  ==========  ==========================
+
+Clock latency 449.8 ps at SS (271.0 ps at FF), skew 42.6 ps, slew 31.0 ps (T14 639.8, 49.9,
+32.6), port skew 16.5 ps at SS against 58.8 (0 of 1,960 port registers over), 75,390 placed
+cells (T14 80,064), die 176,388.4 um2 (goal at most 176,400), 0 DRC violations in the 368
+windows drawn, line and branch coverage 99.8% and 99.7%, mutants 96.7% and 95.0% (survivors 6
+and 96, ``mutants.rst``). Power at the typical corner is 223.7 mW (T14 225.1), 199.7 mW of it
+in the partitions and memories and 4.9 mW in the top's clock.
+
+The drop is as on T14, since the grid did not change: the four partition nodes read 22.7 to
+24.0 mV on VDD and 19.9 to 23.5 mV on VSS, and every other pin of the solution lies within
+6.93 mV (0.99%) and 5.59 mV (0.80%), read from the run's voltage files. ``make check-ir`` on
+T15g gives 1.53% and 1.52%.

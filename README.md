@@ -7,36 +7,34 @@ of its group, combines the values that the members return, and answers with one 
 completion. It is built in ASAP7 for 850 MHz as a top level (`amu`) and four copies of one
 hardened collection partition (`amu_collect`), with 28 SRAM macros.
 
-<img src="runs/amu_route.png" alt="Routed top level (layout T14): the north band with the hazard and group table macros, the four partitions below" width="260">
+<img src="runs/amu_route_t15g.png" alt="Routed top level (layout T15g): the clock pin at the middle of the north edge, the band with the hazard and group table macros, the four partitions below" width="260">
 
-The partition `amu_collect` is **signed off**: its whole run S7 on layout P3 ended in SIGNOFF
-PASS with the die-area goal of the locked limits (S3 and S5 before it on the same layout). The
-top `amu` is **not signed off**. With the corrected limits, its power and drop run on layout
-T14 passed power (225.1 mW) and failed the static drop only at one instance node for each
-partition (3.43% VDD), which is how the sign-off command models a partition, while every
-standard-cell pin of the same solution lies within 0.99%; that row is pending as a `tool:`
-row, with the project's own drop check standing in. The baseline whole run S8 on T14 was cut
-off by a machine stop before its verdict and left no report. The flow now builds the top's
-clock from the north edge (layout T15g), which passes the sign-off slack check with 43% fewer
-hold buffers than T14, but has no whole run yet (see Status). Both levels are routed with no
-router violation and have GDS.
+The partition `amu_collect` is **signed off**: its whole run S9 on layout P3 ended in SIGNOFF
+PASS with the die-area goal of the locked limits (S3, S5 and S7 before it on the same layout).
+The top `amu` is **not signed off**. Its whole run S10 on layout T15g, with the corrected
+limits, ended in SIGNOFF OPEN: 28 groups passed, and the static drop stays open on its
+pending `tool:` row. The sign-off command solves the top's grid with each partition as one
+instance node at its centre and reads 3.43% of VDD there, while every standard-cell pin of
+the same solution lies within 0.99%; the project's own drop check stands in (1.53%). T15g
+brings the clock in from the north edge and takes 5,411 hold buffers where T14 took 9,530,
+with every slack at or above T14's. Both levels are routed with no router violation and have
+GDS.
 
 ## Targets
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the testbench runs at the
-commit named. S7 is the partition's fifth whole sign-off run (SIGNOFF PASS; S3 and S5 gave the
-same figures), T14 the top's routed layout, S6 the top's whole run on it (with the old limits)
-and "power run" the power and drop run on it with the corrected limits, and T15g the layout that the flow now builds, so far checked by the sign-off
-slack check and the project's port-register check only. "Not yet" marks a target that no run
-has measured.
+commit named. S9 is the partition's sixth whole sign-off run (SIGNOFF PASS; S3, S5 and S7 gave
+the same figures) and S10 the top's whole run on its layout T15g. T14 is the top's previous
+layout, with its whole run S6 (old limits) and its power and drop run with the corrected limits
+("power run"). "Not yet" marks a target that no run has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +88.5 ps top (sign-off, slack 42 of 42 items); T15g +135.7 ps | S7 at 0c00014; S6 on T14; T15g at 1ebc3ae |
-| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +31.2 ps SS, +7.4 ps FF (sign-off); flat +31.4 ps SS, +9.7 ps FF; T15g +32.1 ps SS, +10.3 ps FF | S7, S6, T15g |
-| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +76.1 ps SS, hold +9.7 ps FF (T14); port registers within -25.7 / +25.9 ps of their mean at SS, -18.5 / +23.6 ps at FF on T14, +19.6 ps at SS and +18.0 ps at FF on T15g | `make flat-timing`, `make port-skew`, P3 with T14 and T15g |
-| scan shift 100 MHz | slack >= 0 | partition +5,532 ps, top +481.1 ps setup at SS (sign-off); chains flushed at both levels (`make scan-shift`, 17 of 17 top chains on T14) | S5, S6 |
-| ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | S6 |
+| core clock, setup at SS with OCV | 850 MHz (1176 ps), slack >= 0 | +99.8 ps partition, +135.7 ps top (sign-off, slack 42 of 42 items; T14 +88.5 ps) | S9 at 10aa2b3, S10 at a3a3e58 |
+| hold at SS and FF | slack >= 0 | partition +31.4 ps SS, +12.4 ps FF; top +32.1 ps SS, +10.3 ps FF (sign-off; T14 +31.2, +7.4 ps); flat +31.4 ps SS, +10.2 ps FF | S9, S10 |
+| flat across the hierarchy | slack >= 0, port registers within 30 ps | setup +99.8 ps SS, hold +10.2 ps FF; port registers within -11.4 / +20.8 ps of their mean at SS and -14.2 / +20.5 ps at FF (T14 +25.9 ps at SS) | `make flat-timing`, `make port-skew` on S9 and S10 |
+| scan shift 100 MHz | slack >= 0 | partition +5,532 ps, top +679.2 ps setup at SS (sign-off); chains flushed at both levels (`make scan-shift`, 17 of 17 top chains on T15g) | S9, S10 |
+| ring 50 MHz | slack >= 0 | passes in the top's sign-off slack items | S10 |
 | uncertainty | 35 ps setup, 8 ps hold | in the SDC of both levels and modes | `constraints/` |
 | I/O budgets | 530 / 530 / 470 / 590 ps, ring 40% | in the SDC, from the mean clock arrival; held by the sign-off sdc check | S2 |
 | outline, top | taller than wide, about 1.6:1, 56% | 332.8 x 530.0 um die, 1.60, 56.6% placed | P05 |
@@ -44,11 +42,11 @@ has measured.
 | channels between partitions | 10 um or less | 8.6 to 8.7 um | P05 |
 | pin edges | west, east, north as specified | 0 pins off their edge at either level | P05, P06 |
 | routing layers | partition M1-M5, top to M7, M8-M9 power | partition: 0 nets above M5 (sign-off) | S2 |
-| SLVT share | at most 35% per level | 0.1% partition, 3.5% top (`make check-vt`) | P3, T14 |
-| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition, 32.6 ps top (sign-off) | S5, S6 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.16% VDD, 0.18% VSS (sign-off, with bench activity); top: sign-off 0.99% VDD and 0.80% VSS at every standard-cell pin but 3.43% and 3.36% at the partitions' instance nodes (fails, pending `tool:`), 1.60% VDD and 1.55% VSS from the layout's own solution (`make check-ir`, standing in) | S7, power run on T14 |
-| power | reported | 41.5 mW partition; 225.1 mW top with its four partitions and eight memories (sign-off, typical corner, bench activity) | S7, power run on T14 |
-| die area | at most 20,700 um2 partition, 176,400 um2 top (outline at RTL freeze) | 20,686.8 um2 partition (sign-off goal passes), 176,384 um2 top (outline) | S7, T14 |
+| SLVT share | at most 35% per level | 0.1% partition, 4.6% top (`make check-vt`) | P3, T15g |
+| clock pin slew | 60 ps at TT (sign-off's ASAP7 bar) | 58.0 ps partition, 31.0 ps top (sign-off) | S9, S10 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.16% VDD, 0.18% VSS (sign-off, with bench activity); top: sign-off 0.99% VDD and 0.80% VSS at every standard-cell pin but 3.43% and 3.36% at the partitions' instance nodes (open, pending `tool:`), 1.53% VDD and 1.52% VSS from the layout's own solution (`make check-ir`, standing in) | S9, S10 |
+| power | reported | 41.5 mW partition; 223.7 mW top with its four partitions and eight memories (sign-off, typical corner, bench activity; T14 225.1 mW) | S9, S10 |
+| die area | at most 20,700 um2 partition, 176,400 um2 top (outline at RTL freeze) | 20,686.8 um2 partition, 176,388.4 um2 top (both sign-off goals pass) | S9, S10 |
 | hazard latency | at most 4 cycles | 4 | bench `latency` at fc89ca9 |
 | write-back latency | at most 7 cycles | 6 | bench `latency` at fc89ca9 |
 | member requests | at least 950 per 1000 cycles | 1000 | bench `workload` at fc89ca9 |
@@ -71,7 +69,7 @@ Closed: the specification and its review table, three protocol models, the RTL o
 unit, the self-checking testbench (12 runs, all passing; line and branch coverage pass the
 sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
 synthesis, scan, clock trees, routing and GDS at both levels (GDS streamed without dates, so a
-rebuild gives the same bytes), the partition's whole sign-off (S3, S5 and S7, SIGNOFF PASS,
+rebuild gives the same bytes), the partition's whole sign-off (S3, S5, S7 and S9, SIGNOFF PASS,
 [runs/partition_route.rst](runs/partition_route.rst)), flat timing and the port-register
 check across the hierarchy ([runs/flat_timing.rst](runs/flat_timing.rst)),
 the scan shift simulation through all 4 partition chains and all 17 top chains, and the
@@ -79,34 +77,36 @@ hand-off views of both levels (`make handoff`).
 
 Open:
 
-- The top's power and drop run on T14 with the corrected limits
-  ([runs/top_signoff.rst](runs/top_signoff.rst)) failed on the static drop. The sign-off
-  command solves the top's grid with each partition as one instance node on M1 at its centre,
-  where the partition has no pin, and reads 3.43% on VDD and 3.36% on VSS there; in the same
-  solution every standard-cell pin lies within 0.99% and 0.80%. `amu:ir` stands in
-  `signoff/pending` as a `tool:` row, and `make check-ir` (the layout's own solution, each
-  partition's current spread over its straps) stands in at 1.60% and 1.55% of the slow
-  corner's supply against the top's 2.0% share. The top's power is 225.1 mW. The baseline
-  whole run S8 on T14 was cut off by a machine stop before its verdict and left no report, so
-  no whole top run with the corrected limits is on record.
-- The flow now builds T15g ([runs/top_clock.rst](runs/top_clock.rst)): `clk_core` enters at
-  the north edge above the band, the trunk is faster, the partitions' taps are aimed by a
-  figure the flow computes from both levels' port registers, and hold repair keeps 90 ps of
-  setup slack. On T15g the top takes 5,411 hold buffers (T14 9,530), the clock reaches the
-  top's registers at 271.0 ps at FF (T14 380.9), the port registers across the hierarchy stay
-  within 19.6 ps of their mean at SS (T14 25.9; limit 30), and every sign-off slack is at or
-  above T14's. T15g has had no whole sign-off run, flat timing, scan shift simulation or drop
-  check yet, so T14 remains the top's reference layout. The main build folder is rebuilt from
-  these scripts next, and T15g's figures are to be confirmed on that rebuild.
+- The top's whole run S10 on T15g ([runs/top_signoff.rst](runs/top_signoff.rst)) ended in
+  SIGNOFF OPEN: 28 groups passed, levels and both die-area goals included, and the static drop
+  is open. The sign-off command solves the top's grid with each partition as one instance node
+  on M1 at its centre, where the partition has no pin, and reads 3.43% on VDD and 3.36% on VSS
+  there; in the same solution every standard-cell pin lies within 0.99% and 0.80%. `amu:ir`
+  stands in `signoff/pending` as a `tool:` row, and `make check-ir` (the layout's own solution,
+  each partition's current spread over its straps) stands in at 1.53% and 1.52% of the slow
+  corner's supply against the top's 2.0% share. With the partition's 0.18%, the levels add to
+  at most 1.7%, within 3%. The top therefore cannot reach SIGNOFF PASS while that row stands.
+- T15g ([runs/top_clock.rst](runs/top_clock.rst)) replaces T14: `clk_core` enters at the north
+  edge, the partitions' taps are aimed by a figure the flow computes from both levels' port
+  registers, and hold repair keeps 90 ps of setup slack. It takes 5,411 hold buffers (T14
+  9,530), the top's registers see 449.8 ps of latency at SS and 42.6 ps of skew (T14 639.8 and
+  49.9), and every sign-off slack is at or above T14's. The port registers across the hierarchy
+  keep 9.2 ps (SS) and 9.5 ps (FF) to the 30 ps limit (T14 4.1 ps), 0.8 ps short of the aim of
+  10 ps, because at FF the partitions' port registers arrive 6 to 14 ps after the top's
+  ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- No whole top run on T14 with the corrected limits is on record: S8 was cut off by a machine
+  stop, and T14's record is S6 (old limits) with its power and drop run.
 - Each response and ingress input still needs about two hold buffers: the 5% derates on both
   clock paths of a port, which share nothing with the reference register, come to about 27 ps
   at 271 ps of latency, more than the port and its input buffer give.
 - Of the nine mutants that S5 and S6 left alive, four are caught by new tests and five are
   not: four look equivalent or unreachable, one is not proved either way
-  ([runs/mutants.rst](runs/mutants.rst)). No whole run has measured the new bench's mutant
-  figures.
-- At four jobs the top's whole run reached 47.2 GB in the command's process tree, so `make
-  signoff` runs the top at two jobs; that run's peak has not been measured.
+  ([runs/mutants.rst](runs/mutants.rst)). S9 and S10 measured the new bench: 28 of 30 and 19 of
+  20 caught in the partition, 96.7% and 95.0% at the top.
+- At four jobs the top's whole run reached 47.5 GB in the command's process tree (S10, 3 h 24
+  min with swap), so `make signoff` runs the top at two jobs; that setting's peak has not been
+  measured. No clean `make signoff` from a fresh clone has been run, so release 1.0 is not
+  declared.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the design review (R17) stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
