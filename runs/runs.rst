@@ -46,7 +46,8 @@ not yet committed, so it cannot be rebuilt exactly. T15a to T15f (marked *) ran 
 of the scripts on a side line that did not land (T15a with 50 um BUFx12 repeaters, T15c before
 the computed aim, T15e with the setup margin and without the aim, T15f with the aim and without
 the margin), so they cannot be rebuilt. T15g ran on the scripts of 1ebc3ae, built outside the
-main build folder; the main build still holds T14. Their hold
+main build folder, and the main build rebuilt it from those scripts at 10aa2b3 (S10 judges
+that rebuild). Their hold
 column is the sign-off slack check's hold at FF; their WNS is the flow's own final figure, and
 ``top_clock.rst`` gives the sign-off setup.
 
@@ -67,6 +68,8 @@ Records
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
   T14 with the corrected limits, the cut run S8, and whole run 7 on T15g (S10; SIGNOFF OPEN,
   ir open on its tool row).
+* ``handoff.rst``: the files that ``make handoff`` wrote after S9 and S10, with their sizes and
+  sources.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 * ``mutants.rst``: the mutants that S5 and S6 left alive, the tests that now catch four of
   them, and why the other five are not caught.
