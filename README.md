@@ -10,7 +10,7 @@ hardened collection partition (`amu_collect`), with 28 SRAM macros.
 <img src="runs/amu_route_t15g.png" alt="Routed top level (layout T15g): the clock pin at the middle of the north edge, the band with the hazard and group table macros, the four partitions below" width="260">
 
 The partition `amu_collect` is **signed off**: its whole run S9 on layout P3 ended in SIGNOFF
-PASS with the die-area goal of the locked limits (S3, S5 and S7 before it on the same layout).
+PASS with the specification's die-area goal (S3, S5 and S7 before it on the same layout).
 The top `amu` is **not signed off**. Its whole run S10 on layout T15g, with the corrected
 limits, ended in SIGNOFF OPEN: 28 groups passed, and the static drop stays open on its
 pending `tool:` row. The sign-off command solves the top's grid with each partition as one
@@ -86,7 +86,8 @@ Open:
   each partition's current spread over its straps) stands in at 1.53% and 1.52% of the slow
   corner's supply against the top's 2.0% share. With the partition's 0.18%, the levels add to
   at most 1.7%, within 3%. The top therefore cannot reach SIGNOFF PASS while that row stands.
-- T15g ([runs/top_clock.rst](runs/top_clock.rst)) replaces T14: `clk_core` enters at the north
+- T15g ([runs/top_clock.rst](runs/top_clock.rst)) replaces T14 in the flow, although its whole
+  run is SIGNOFF OPEN rather than PASS, on the same drop row that T14's power run fails: `clk_core` enters at the north
   edge, the partitions' taps are aimed by a figure the flow computes from both levels' port
   registers, and hold repair keeps 90 ps of setup slack. It takes 5,411 hold buffers (T14
   9,530), the top's registers see 449.8 ps of latency at SS and 42.6 ps of skew (T14 639.8 and
