@@ -122,8 +122,9 @@ side by side (the top's quick checks in one, the partition's layout, early and o
 then its quick checks in the other), and the summary lists every step with its time. From a
 fresh clone with an empty HOME at a3a3e58, `.ci/run` passed 11 of 11 steps in 28 minutes, with
 the partition's whole sign-off run beside it on the machine, and its process tree peaked at
-37.2 GB. Run one after the other, the same steps took 51.6 minutes under that load (10aa2b3)
-and 37 to 39 minutes alone.
+37.2 GB. At f2f43db, alone on the machine, it passed 11 of 11 in 27.5 minutes; the top's quick
+checks (25.7 minutes) set that time. Run one after the other, the same steps took 51.6 minutes
+under load (10aa2b3) and 37 to 39 minutes alone.
 
 | command | what it does |
 | --- | --- |
