@@ -395,28 +395,127 @@
     end
   endtask
 
+  // RUN PROCESSES
+  // Each run has a process of its own, which the set-up process starts and waits for. With every run in one
+  // process, the simulator expanded all their tasks into a single function that took 18 minutes to compile.
+  bit run_started = 0;
+  bit run_done = 0;
+
   initial begin
     #0;
+    if (!(test inside {"workload", "burst", "latency", "forwarding", "backpressure", "core_reset", "ring", "ecc",
+                       "hazard", "malformed", "resets", "lanes", "xcheck"})) begin
+      fail($sformatf("unknown run %s", test));
+      run_done = 1;
+    end
     configure();
     start_up();
-    case (test)
-      "workload": run_workload();
-      "burst": run_burst();
-      "latency": run_latency();
-      "forwarding": run_forwarding();
-      "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "ring": run_ring();
-      "ecc": run_ecc();
-      "hazard": begin
-        run_hazard();
-        run_entries();
-      end
-      "malformed": run_malformed();
-      "resets": run_resets();
-      "lanes": run_lanes();
-      "xcheck": run_xcheck();
-      default: fail($sformatf("unknown run %s", test));
-    endcase
+    run_started = 1;
+    wait (run_done);
     finish_run();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "burst") begin
+      run_burst();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "latency") begin
+      run_latency();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "forwarding") begin
+      run_forwarding();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "backpressure") begin
+      run_backpressure();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "core_reset") begin
+      run_core_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "ring") begin
+      run_ring();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "ecc") begin
+      run_ecc();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "hazard") begin
+      run_hazard();
+      run_entries();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "malformed") begin
+      run_malformed();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "lanes") begin
+      run_lanes();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "xcheck") begin
+      run_xcheck();
+      run_done = 1;
+    end
   end
