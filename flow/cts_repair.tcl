@@ -1,5 +1,11 @@
 # MEMORY CLOCK PINS ONTO THE REGISTER TREE
-# Each memory's clock pin joins the nearest leaf net that clocks registers with the clock's own polarity.
+# Each memory gets a clock buffer of its own, fed from the net that drives the nearest leaf buffer of a
+# leaf net that clocks registers with the clock's own polarity, so that it sits at the leaves' level. A
+# memory's clock pin loads 25 fF, as much as 55 register clock pins: joined to a leaf net of about 33
+# registers, as on P3, it slowed that leaf's edge to 78 ps at the slow corner, and the leaf's registers
+# (among them the port registers u_completion.cpl_data[40], [47], [179], [180], [187] and [189]) came
+# 12 to 14 ps after every other register of the partition, which set the late end of the port registers
+# across the hierarchy. The top gives its memories their own buffers in the same way.
 set block [ord::get_db_block]
 
 proc is_register_clock {iterm} {
@@ -52,6 +58,7 @@ foreach clock_port $::env(TREE_CLOCK_PORTS) {
   }
 }
 
+set memory_index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name old_net_name
   set inst [$block findInst $inst_name]
@@ -68,7 +75,7 @@ foreach entry $::memory_clock_pins {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
           set best_distance $distance
-          set best $net
+          set best $iterm
         }
       }
     }
@@ -76,9 +83,27 @@ foreach entry $::memory_clock_pins {
   if {$best eq "NULL"} {
     utl::error FLW 931 "no register leaf net for $inst_name"
   }
-  $pin connect $best
-  puts [format "Memory %s clocked from %s, %.1f um from its driver" $inst_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[[$best getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    utl::error FLW 932 "the leaf buffer [[$best getInst] getName] has no input net"
+  }
+  $pin connect $parent
+  # The buffer stands 2 um outside the memory's edge that is nearest its clock pin
+  set dbu [$block getDbUnitsPerMicron]
+  set outline [$inst getBBox]
+  set edges [list \
+    [list [expr {$pin_x - [$outline xMin]}] [expr {[$outline xMin] - 2 * $dbu}] $pin_y] \
+    [list [expr {[$outline xMax] - $pin_x}] [expr {[$outline xMax] + 2 * $dbu}] $pin_y] \
+    [list [expr {$pin_y - [$outline yMin]}] $pin_x [expr {[$outline yMin] - 2 * $dbu}]] \
+    [list [expr {[$outline yMax] - $pin_y}] $pin_x [expr {[$outline yMax] + 2 * $dbu}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] unused place_x place_y
+  set cell [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $inst_name/clk] \
+    -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]] \
+    -buffer_name clock_memory_$memory_index -net_name clock_memory_$memory_index]
+  set_dont_touch $cell
+  puts [format "Memory %s clocked by its own buffer from %s, the input of %s, %.1f um from the pin" $inst_name \
+    [$parent getName] [[$best getInst] getName] [expr {$best_distance / double($dbu)}]]
+  incr memory_index
 }
 
 # CONSTRAINTS WITH THE TREE
