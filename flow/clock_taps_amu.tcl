@@ -1,15 +1,17 @@
 # PARTITION TAPS AGAINST THE TOP'S PORT REGISTERS
 # Shared by the tree step and the routed tap trim. The partitions' registers should see the clock of the
 # top's registers on the top's ports and on the partition pins, the group that the port-register skew
-# limit judges across the hierarchy. Both sides are taken at the slow corner's late arrival: the top's as
-# the mean of those registers' clock pins plus an aim (see port_target_arrival), a partition as its clock
-# pin plus its own latency times the constraints' late derate. The latency is the middle of the view's
+# limit judges across the hierarchy. The tree step takes both sides at the slow corner's late arrival: the
+# top's as the mean of those registers' clock pins plus an aim (see port_target_arrival), a partition as
+# its clock pin plus its own latency times the constraints' late derate. The routed trim takes the fast
+# corner's early arrival as well (see pair_offset). The latency is the middle of the view's
 # earliest and latest clock tree path at the transition that the pin sees (the partition's port registers
 # alone have a mean of 241.9 ps against the view's 241.0 at no transition). On T12, latency taken at no
 # transition had judged the pairs 8 to 11 ps earlier against the top's port registers than flat timing
 # found them. A tap is delayed by buffers at its own place; if a pair comes late, the band's root is
 # delayed instead.
 set ::late_derate 1.05
+set ::early_derate 0.95
 set ::pad_cell BUFx12_ASAP7_75t_L
 set ::taps [dict create \
   clock_tap_lower {u_collect2/clk_core u_collect3/clk_core} \
@@ -84,11 +86,20 @@ proc late_arrival {pin} {
   return $late
 }
 
-proc mean_arrival {pins what} {
+# The fast corner's arrival, the early one in such a session
+proc early_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  if {$early eq "" || $early eq "INF" || $early eq "-INF"} {
+    return ""
+  }
+  return $early
+}
+
+proc mean_arrival {pins what {corner slow}} {
   set total 0.0
   set count 0
   foreach pin $pins {
-    set arrival [late_arrival $pin]
+    set arrival [expr {$corner eq "slow" ? [late_arrival $pin] : [early_arrival $pin]}]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
@@ -104,9 +115,10 @@ proc mean_arrival {pins what} {
 # whole group (the top's port registers and each instance's own) nearest its mean, from the top's registers
 # as this layout clocks them and the spread of the partition's port registers about their mean, which its
 # views step writes. A pair's arrival stands for its port registers' mean.
-proc partition_port_spread {} {
+proc partition_port_spread {{corner slow}} {
+  set name [expr {$corner eq "slow" ? $::env(PARTITION_PORT_REGISTERS) : $::env(PARTITION_FAST_PORT_REGISTERS)}]
   set spread [dict create]
-  set file [open $::env(PARTITION_PORT_REGISTERS)]
+  set file [open $name]
   foreach line [split [read $file] \n] {
     if {[llength $line] == 2} {
       dict set spread {*}$line
@@ -115,19 +127,19 @@ proc partition_port_spread {} {
   close $file
   foreach key {count below above} {
     if {![dict exists $spread $key]} {
-      utl::error FLW 949 "no $key in $::env(PARTITION_PORT_REGISTERS)"
+      utl::error FLW 949 "no $key in $name"
     }
   }
   return $spread
 }
 
-proc pair_aim {} {
-  if {[info exists ::pair_aim]} {
-    return $::pair_aim
+proc pair_aim {{corner slow}} {
+  if {[info exists ::pair_aim($corner)]} {
+    return $::pair_aim($corner)
   }
   set top {}
   foreach pin [port_register_clock_pins] {
-    set arrival [late_arrival $pin]
+    set arrival [expr {$corner eq "slow" ? [late_arrival $pin] : [early_arrival $pin]}]
     if {$arrival ne ""} {
       lappend top $arrival
     }
@@ -136,7 +148,7 @@ proc pair_aim {} {
   set top_mean [expr {[tcl::mathop::+ {*}$top] / $top_count}]
   set top_low [expr {[tcl::mathfunc::min {*}$top] - $top_mean}]
   set top_high [expr {[tcl::mathfunc::max {*}$top] - $top_mean}]
-  set spread [partition_port_spread]
+  set spread [partition_port_spread $corner]
   set inner_count [expr {[dict get $spread count] * [dict size $::taps] * 2}]
   set best_offset 0.0
   set best_worst 1e9
@@ -151,18 +163,18 @@ proc pair_aim {} {
       set best_offset $offset
     }
   }
-  puts [format "Pair aim: %+.1f ps after the top's port registers' mean (top %+.1f to %+.1f about it, partition %+.1f to %+.1f about its own), group within %.1f ps of its mean" \
-    $best_offset $top_low $top_high [dict get $spread below] [dict get $spread above] $best_worst]
-  set ::pair_aim $best_offset
+  puts [format "Pair aim at the %s corner: %+.1f ps after the top's port registers' mean (top %+.1f to %+.1f about it, partition %+.1f to %+.1f about its own), group within %.1f ps of its mean" \
+    $corner $best_offset $top_low $top_high [dict get $spread below] [dict get $spread above] $best_worst]
+  set ::pair_aim($corner) $best_offset
   return $best_offset
 }
 
-proc port_target_arrival {} {
-  return [expr {[port_mean_arrival] + [pair_aim]}]
+proc port_target_arrival {{corner slow}} {
+  return [expr {[port_mean_arrival $corner] + [pair_aim $corner]}]
 }
 
-proc port_mean_arrival {} {
-  return [mean_arrival [port_register_clock_pins] "the top's port registers"]
+proc port_mean_arrival {{corner slow}} {
+  return [mean_arrival [port_register_clock_pins] "the top's port registers" $corner]
 }
 
 proc band_mean_arrival {} {
@@ -184,6 +196,26 @@ proc pair_arrival {pins} {
     set total [expr {$total + [late_arrival $pin] + [partition_latency_at $pin] * $::late_derate}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+proc pair_arrival_fast {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set pin [get_pins $pin]
+    set total [expr {$total + [early_arrival $pin] + [partition_latency_fast_at $pin] * $::early_derate}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# A pair's offset from its aims at both corners. The pairs' share of wire delay is larger than the band's,
+# so they lose less from the slow to the fast corner: on T16, aimed at the slow corner alone, the pairs'
+# port registers came 15 to 19 ps after the top's at SS and 23 to 32 ps after at FF in flat timing.
+# The mean of the two offsets is zero where the pair is as far ahead of its aim at one corner as it is
+# behind at the other.
+proc pair_offset {pins} {
+  set slow [expr {[pair_arrival $pins] - [port_target_arrival slow]}]
+  set fast [expr {[pair_arrival_fast $pins] - [port_target_arrival fast]}]
+  return [expr {($slow + $fast) / 2.0}]
 }
 
 # One more buffer between the pins' driver and the pins, at the driver's place. Tree buffers among the

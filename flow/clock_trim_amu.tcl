@@ -1,6 +1,7 @@
 # TAP TRIM ON THE ROUTED TOP
 # The taps were matched to the top's port registers on global-route parasitics. Here the routed top is
-# extracted and each pair is measured against the aim after those registers' mean again. Where a pair is early by more than
+# extracted and each pair is measured again against its aims after those registers' mean, at SS and at FF,
+# and trimmed to the mean of the two offsets (pair_offset). Where a pair is early by more than
 # half a pad (about 23.5 ps), pads are added. Then the masters of the pair's own buffers (its tap and
 # pads) are swapped among LVT and RVT buffers of other drives, one at a time, while a swap brings the pair
 # nearer: on T12 the last pad's stage delay ranged from 25.2 ps (BUFx12f) to 43.0 ps (BUFx12 RVT) against
@@ -31,13 +32,17 @@ set ::trim_tolerance 1.0
 set ::trim_remove_above 6.0
 
 proc measure_taps {label} {
-  set target [port_target_arrival]
-  set mean [port_mean_arrival]
+  set target [port_target_arrival slow]
+  set mean [port_mean_arrival slow]
   set band [band_mean_arrival]
+  set fast_target [port_target_arrival fast]
+  set fast_mean [port_mean_arrival fast]
   dict for {tap pins} $::taps {
     set arrival [pair_arrival $pins]
-    puts [format "%s: %s pair at %+.1f ps from the aim %.1f (%+.1f from the top's port registers' mean %.1f, %+.1f from all band registers' %.1f)" \
-      $label $tap [expr {$arrival - $target}] $target [expr {$arrival - $mean}] $mean [expr {$arrival - $band}] $band]
+    set fast_arrival [pair_arrival_fast $pins]
+    puts [format "%s: %s pair at %+.1f ps from the aim %.1f at SS (%+.1f from the top's port registers' mean %.1f, %+.1f from all band registers' %.1f), %+.1f ps from the aim %.1f at FF (%+.1f from the mean %.1f)" \
+      $label $tap [expr {$arrival - $target}] $target [expr {$arrival - $mean}] $mean [expr {$arrival - $band}] $band \
+      [expr {$fast_arrival - $fast_target}] $fast_target [expr {$fast_arrival - $fast_mean}] $fast_mean]
   }
 }
 
@@ -114,8 +119,8 @@ measure_taps "Routed"
 
 # Masters of a pair's own buffers, one swap at a time, the one that brings the pair nearest, while
 # one does; returns the pair's offset
-proc fine_trim {tap pins target} {
-  set offset [expr {[pair_arrival $pins] - $target}]
+proc fine_trim {tap pins} {
+  set offset [pair_offset $pins]
   set chain [tap_chain $tap]
   while {abs($offset) > $::trim_tolerance} {
     set best {}
@@ -127,7 +132,7 @@ proc fine_trim {tap pins target} {
           continue
         }
         swap_master $inst $master
-        set trial [expr {[pair_arrival $pins] - $target}]
+        set trial [pair_offset $pins]
         if {abs($trial) < abs($best_offset) - 0.2} {
           set best [list $inst $master]
           set best_offset $trial
@@ -148,97 +153,135 @@ proc fine_trim {tap pins target} {
   return $offset
 }
 
-global_route -start_incremental
-set ::trim_changed {}
-set freed_nets {}
-set target [port_target_arrival]
-
 # A pair that comes late with no pad of its own to take out delays the band instead, by whole pads at
 # the band's root. On T15b the lower pair had no pad after the tree and came 23.7 ps late once routed.
-proc padless_late {target} {
+proc padless_late {} {
   set late -1e9
   dict for {tap pins} $::taps {
     if {[llength [tap_chain $tap]] == 1} {
-      set late [expr {max($late, [pair_arrival $pins] - $target)}]
+      set late [expr {max($late, [pair_offset $pins])}]
     }
   }
   return $late
 }
-set step 0
-while {[padless_late $target] > 23.5 / 2.0 && $step < 4} {
-  set cell [delay_pins [band_root_loads] trim_band_delay_$step]
+proc pad_band {step} {
+  set cell [delay_pins [band_root_loads] trim_band_delay_${::trim_pass}_$step]
   lappend ::trim_changed [get_full_name $cell]
-  incr step
-  set target [port_target_arrival]
-  puts [format "Band root: pad %s added, aim now %.1f ps" [get_full_name $cell] $target]
+  puts [format "Band root: pad %s added, aim now %.1f ps at SS" [get_full_name $cell] [port_target_arrival slow]]
 }
-dict for {tap pins} $::taps {
-  # Whole pads where a pair is early, then swaps; where a pair stays late, a pad fewer and swaps again
-  set offset [expr {[pair_arrival $pins] - $target}]
+
+# Whole pads where a pair is early, then swaps; where a pair stays late, a pad fewer and swaps again
+proc trim_pair {tap pins round} {
+  set offset [pair_offset $pins]
   set step 0
   while {$offset < -23.5 / 2.0} {
-    set cell [delay_pins $pins trim_${tap}_delay_$step]
+    set cell [delay_pins $pins trim_${tap}_delay_${::trim_pass}_${round}_$step]
     lappend ::trim_changed [get_full_name $cell]
     incr step
-    set offset [expr {[pair_arrival $pins] - $target}]
+    set offset [pair_offset $pins]
     puts [format "Tap %s: pad %s added, pair at %+.1f ps" $tap [get_full_name $cell] $offset]
   }
-  set offset [fine_trim $tap $pins $target]
+  set offset [fine_trim $tap $pins]
   while {$offset > $::trim_remove_above && [llength [tap_chain $tap]] > 1} {
     set pad [lindex [tap_chain $tap] 1]
     set name [$pad getName]
-    lappend freed_nets [remove_pad $pad]
+    lappend ::freed_nets [remove_pad $pad]
     set ::trim_changed [lsearch -all -inline -not -exact $::trim_changed $name]
-    puts [format "Tap %s: pad %s removed, pair at %+.1f ps" $tap $name [expr {[pair_arrival $pins] - $target}]]
-    set offset [fine_trim $tap $pins $target]
+    puts [format "Tap %s: pad %s removed, pair at %+.1f ps" $tap $name [pair_offset $pins]]
+    set offset [fine_trim $tap $pins]
   }
   puts [format "Tap %s: pair at %+.1f ps from the aim" $tap $offset]
 }
-set changed $::trim_changed
-set changed [lsort -unique $changed]
 
-if {[llength $changed] == 0 && [llength $freed_nets] == 0} {
-  global_route -end_incremental
-  puts "Tap trim: no change"
-} else {
-  # Only the changed cells are legalized
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+# One pass: pads at the band's root where a padless pair is late, then each pair, then legalizing and
+# routing of what changed, and the routed pairs measured again. A pair with no pad of its own that stays
+# late after its swaps is treated as one with a pad to take out: the band gets a pad more and both pairs
+# are trimmed again.
+proc trim_pass {} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set ::trim_changed {}
+  set ::freed_nets {}
+  set band_step 0
+  while {[padless_late] > 23.5 / 2.0 && $band_step < 4} {
+    pad_band $band_step
+    incr band_step
+  }
+  set round 0
+  while 1 {
+    dict for {tap pins} $::taps {
+      trim_pair $tap $pins $round
     }
-  }
-  foreach name $changed {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-  detailed_placement
-  foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+    if {[padless_late] <= $::trim_remove_above || $round >= 2 || $band_step >= 4} {
+      break
     }
+    pad_band $band_step
+    incr band_step
+    incr round
   }
-  # Every net on a changed cell, and each net that took over a removed pad's loads, is routed again
-  set nets $freed_nets
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
+  set changed $::trim_changed
+  set changed [lsort -unique $changed]
+
+  if {[llength $changed] == 0 && [llength $::freed_nets] == 0} {
+    global_route -end_incremental
+    puts "Tap trim: no change"
+  } else {
+    # Only the changed cells are legalized
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
       }
     }
-  }
-  set rerouted 0
-  foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    foreach name $changed {
+      [$block findInst $name] setPlacementStatus PLACED
     }
+    detailed_placement
+    foreach inst $held {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    # Every net on a changed cell, and each net that took over a removed pad's loads, is routed again
+    set nets $::freed_nets
+    foreach name $changed {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    set rerouted 0
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    puts "Tap trim: [llength $changed] cells added or swapped, [llength $::freed_nets] pads removed, $rerouted wires routed again"
+    extract_for_timing
+    measure_taps "Trimmed"
   }
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-  puts "Tap trim: [llength $changed] cells added or swapped, [llength $freed_nets] pads removed, $rerouted wires routed again"
-  extract_for_timing
-  measure_taps "Trimmed"
+}
+
+# A second pass where the routed pairs are still off: the estimates during a pass keep the old wires of the
+# nets that it changes. On T17 the lower pair's tap swap was judged to bring it to +2.7 ps, and it came out
+# at +7.5 ps once routed again.
+proc worst_offset {} {
+  set worst 0.0
+  dict for {tap pins} $::taps {
+    set worst [expr {max($worst, abs([pair_offset $pins]))}]
+  }
+  return $worst
+}
+set ::trim_pass 0
+trim_pass
+if {[worst_offset] > $::trim_remove_above} {
+  set ::trim_pass 1
+  trim_pass
 }

@@ -6,38 +6,43 @@
 # left the partitions' registers about 17 ps late in flat timing. At the top the pins see 20 to 40 ps of
 # transition, which adds 6 to 12 ps; taken at no transition, the taps left the pairs' port registers 8 to
 # 11 ps later in flat timing than the trim had judged them on T12.
-set view [open $::env(PARTITION_SLOW_VIEW)]
-set text [read $view]
-close $view
-regexp {time_unit : "1([a-z]+)"} $text -> view_unit
-set view_scale [expr {$view_unit eq "ns" ? 1000.0 : 1.0}]
-set ::template_pattern {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"\)}
-set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*(?:index_1\(([^)]*)\);\s*)?values\("([^"]*)"}
-foreach kind {min max} {
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> template index values]} {
-    utl::error FLW 941 "no ${kind} clock tree path in $::env(PARTITION_SLOW_VIEW)"
-  }
-  if {$index eq ""} {
-    if {![regexp [string map [list TEMPLATE $template] $::template_pattern] $text -> index]} {
-      utl::error FLW 948 "no index of template $template in $::env(PARTITION_SLOW_VIEW)"
+# The fast view gives the same at the fast corner, where the pairs are judged as well (see the tap trim).
+proc read_partition_view {file corner} {
+  set view [open $file]
+  set text [read $view]
+  close $view
+  regexp {time_unit : "1([a-z]+)"} $text -> view_unit
+  set view_scale [expr {$view_unit eq "ns" ? 1000.0 : 1.0}]
+  set template_pattern {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"\)}
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*(?:index_1\(([^)]*)\);\s*)?values\("([^"]*)"}
+  foreach kind {min max} {
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> template index values]} {
+      utl::error FLW 941 "no ${kind} clock tree path in $file"
+    }
+    if {$index eq ""} {
+      if {![regexp [string map [list TEMPLATE $template] $template_pattern] $text -> index]} {
+        utl::error FLW 948 "no index of template $template in $file"
+      }
+    }
+    set index [string trim $index {"}]
+    set ::partition_slews($corner,$kind) {}
+    set ::partition_delays($corner,$kind) {}
+    foreach slew [split $index ,] delay [split $values ,] {
+      lappend ::partition_slews($corner,$kind) [expr {$slew * $view_scale}]
+      lappend ::partition_delays($corner,$kind) [expr {$delay * $view_scale}]
     }
   }
-  set index [string trim $index {"}]
-  set ::partition_slews($kind) {}
-  set ::partition_delays($kind) {}
-  foreach slew [split $index ,] delay [split $values ,] {
-    lappend ::partition_slews($kind) [expr {$slew * $view_scale}]
-    lappend ::partition_delays($kind) [expr {$delay * $view_scale}]
-  }
 }
-set ::partition_latency [expr {([lindex $::partition_delays(min) 0] + [lindex $::partition_delays(max) 0]) / 2.0}]
-puts [format "Partition clock latency %.1f ps at no transition, the middle of %.2f and %.2f in the view" \
-  $::partition_latency [lindex $::partition_delays(min) 0] [lindex $::partition_delays(max) 0]]
+read_partition_view $::env(PARTITION_SLOW_VIEW) slow
+read_partition_view $::env(PARTITION_FAST_VIEW) fast
+set ::partition_latency [expr {([lindex $::partition_delays(slow,min) 0] + [lindex $::partition_delays(slow,max) 0]) / 2.0}]
+puts [format "Partition clock latency %.1f ps at no transition, the middle of %.2f and %.2f in the slow view" \
+  $::partition_latency [lindex $::partition_delays(slow,min) 0] [lindex $::partition_delays(slow,max) 0]]
 
-# The view's earliest or latest tree path at a transition in ps, linear between the table's points
-proc partition_tree_path {kind slew} {
-  set slews $::partition_slews($kind)
-  set delays $::partition_delays($kind)
+# A view's earliest or latest tree path at a transition in ps, linear between the table's points
+proc partition_tree_path {corner kind slew} {
+  set slews $::partition_slews($corner,$kind)
+  set delays $::partition_delays($corner,$kind)
   for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
   set x0 [lindex $slews [expr {$i - 1}]]
   set x1 [lindex $slews $i]
@@ -50,5 +55,11 @@ proc partition_tree_path {kind slew} {
 # session that holds the fast corner too)
 proc partition_latency_at {pin} {
   set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
-  return [expr {([partition_tree_path min $slew] + [partition_tree_path max $slew]) / 2.0}]
+  return [expr {([partition_tree_path slow min $slew] + [partition_tree_path slow max $slew]) / 2.0}]
+}
+
+# The same at the fast corner, from the pin's early transition
+proc partition_latency_fast_at {pin} {
+  set slew [expr {[get_property $pin slew_min_rise] * 1.0}]
+  return [expr {([partition_tree_path fast min $slew] + [partition_tree_path fast max $slew]) / 2.0}]
 }

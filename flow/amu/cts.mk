@@ -11,12 +11,15 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export TREE_CLOCK_PORTS = clk_core clk_ring
 
 # TAPS AND REPAIR AFTER THE TREE
-# Taps aimed from the partition's slow view and the spread of its port registers, then repair as in the
+# Taps aimed from the partition's slow view and the spread of its port registers (the routed trim takes
+# the fast view and spread too), then repair as in the
 # partition: both corners, with hold padded 10 ps past zero at the fast corner
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/clock_balance_amu.tcl
 export PARTITION_SLOW_VIEW = $(PARTITION_VIEWS)/amu_collect_slow.lib
+export PARTITION_FAST_VIEW = $(PARTITION_VIEWS)/amu_collect_fast.lib
 export PARTITION_PORT_REGISTERS = $(PARTITION_VIEWS)/amu_collect_slow_port_registers.txt
+export PARTITION_FAST_PORT_REGISTERS = $(PARTITION_VIEWS)/amu_collect_fast_port_registers.txt
 export HOLD_SLACK_MARGIN = 10
 
 # Hold repair keeps 90 ps of setup slack where it can. With no setup margin it put its buffers after the
