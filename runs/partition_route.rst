@@ -146,3 +146,49 @@ TT / FF +31.4 / +20.3 / +12.4 ps, port register skew 18.7 ps at SS (0 of 642 ove
 clock pin slew 57.96 ps, drop 0.16% VDD and 0.18% VSS. Mutants caught 28 of 30 and 19 of 20.
 Power is 41.50 mW (S7 41.48), since the bench's workload run now ends with the entry sweeps;
 that is the one figure that the record in ``runs/signoff.csv`` changed.
+
+Layout P4: a clock buffer for each memory, and whole run 7 (S11)
+----------------------------------------------------------------
+
+The port-register check across the hierarchy on P3 and T15g (``flat_timing.rst``, fifth run)
+had its late end at six of the partition's port registers (``u_completion.cpl_data[40]``,
+``[47]``, ``[179]``, ``[180]``, ``[187]`` and ``[189]``), 12 to 14 ps after every other register
+of the partition. They sat on five leaf nets that each also clocked a memory. The flow joined
+each memory's clock pin to the nearest leaf net once the tree stood, and that pin loads 25 fF,
+as much as 55 register clock pins. The five leaves (BUFx8, 30 to 33 registers each) drove 39 to
+44 fF with a 78 ps edge at SS against 38 ps on the other leaves::
+
+    clkbuf_leaf_39_clk_core  BUFx8: A 186.1/213.5  Y 236.4/272.8  slew 78.0   (memory u_data0)
+    clkbuf_leaf_270_clk_core BUFx8: A 188.9/216.4  Y 226.0/261.4  slew 38.0   (registers only)
+
+P4 gives each memory a clock buffer of its own (BUFx8), fed from the net that drives the nearest
+leaf buffer, as the top already does for its eight memories. The five memories now see their
+clock at about the time the leaves' registers do, and the leaves clock only registers.
+
+``signoff run signoff/amu_collect.toml -j 4 --record`` ran whole on P4 at commit 2b501ef
+(signoff 1.6d) in 44 minutes, with the process tree at most 16.2 GB and a CI trial beside it
+for its first 19 minutes. Verdict: SIGNOFF PASS, 28 groups, both goals included. The run is
+shorter than S9's 2 h 19 min because the testbench now compiles in about a minute.
+
+===============================================  ==================  ==================
+figure                                           P3 (S9)             P4 (S11)
+===============================================  ==================  ==================
+setup, func, SS / TT / FF (ps)                   +99.8 / +249.9 /    +143.6 / +255.1 /
+                                                 +292.4              +299.2
+hold, func, SS / TT / FF (ps)                    +31.4 / +20.3 /     +40.7 / +24.2 /
+                                                 +12.4               +12.7
+setup, shift, SS (ps)                            +5,532              +5,563
+clock skew, port register skew at SS (ps)        23.1, 18.7          8.6, 4.0
+clock pin slew at TT (ps)                        58.0                30.7
+port registers about their mean, slow view (ps)  -4.1 / +17.9        -3.8 / +4.2
+static drop VDD / VSS                            0.16% / 0.18%       0.21% / 0.21%
+power at TT (mW)                                 41.50               41.51
+mutants caught                                   28 of 30, 19 of 20  28 of 30, 19 of 20
+flow's final setup at SS (ps)                    +89.1               +127.6
+===============================================  ==================  ==================
+
+The worst drop points are now the memory clock buffers themselves (1.47 mV at
+``clock_memory_36090``), well within the partition's 1.0% share. The memory clock pins still
+arrive after the registers (267.7 ps at ``u_check.u_macro/clk`` against 222.6 ps at the
+earliest register in the flow's final report, where P3 read 280.6 ps); the memories' launch
+and capture paths keep their slack at every corner in S11.

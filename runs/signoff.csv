@@ -26,15 +26,15 @@ amu_collect,bench_response_path_edges,3
 amu_collect,bench_responses_per_kcycle,4000
 amu_collect,bench_responses_spread_per_kcycle,3200
 amu_collect,bench_writeback_latency_cycles,6
-amu_collect,cell_area_um2,8801.26
+amu_collect,cell_area_um2,8791.39
 amu_collect,core_area_um2,20377.3
 amu_collect,die_area_um2,20686.8
 amu_collect,excepted_endpoints,0
 amu_collect,exceptions,4
-amu_collect,hold_slack_ns,0.012418
+amu_collect,hold_slack_ns,0.012741
 amu_collect,period_ns,1.176
-amu_collect,power_mw,41.4977
-amu_collect,setup_slack_ns,0.099846
+amu_collect,power_mw,41.5109
+amu_collect,setup_slack_ns,0.143578
 amu_collect,synth_cells,48638
 amu_collect,timed_endpoints,54088
-amu_collect,wire_length_um,367508
+amu_collect,wire_length_um,367723
