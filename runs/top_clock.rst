@@ -158,3 +158,55 @@ the scripts in separate folders and are not kept.
 
 The routed picture of T15g is ``amu_route_t15g.png`` (the flow's picture step, reduced to
 480 pixels wide); the clock pin now stands at the middle of the north edge.
+
+Layouts T16 to T19 on the partition's P4
+----------------------------------------
+
+P4 (``partition_route.rst``) took the partition's port registers from -4.1 / +17.9 ps about
+their mean to -3.8 / +4.2 ps. The top was then built on it four times, each from the committed
+scripts in the main build folder, and judged by the flat port-register group (``make
+port-skew``, functional mode, the partition's netlist and parasitics from its run S11 and the
+top's extracted by the check itself). The tree and hold repair are the same in all four (5,460
+hold buffers, 3,570 after the tree and 1,890 after global routing); only the routed tap trim
+differs.
+
+=====  ==========================================================  ========  ===============  ===============
+run    change                                                      flow      port group, SS   port group, FF
+                                                                   setup     (margin to 30)   (margin to 30)
+=====  ==========================================================  ========  ===============  ===============
+T15g   on P3 (S10)                                                 +125.6    -11.4 / +20.8    -14.2 / +20.5
+                                                                             (9.2)            (9.5)
+T16    T15g's scripts on P4                                        +159.3    -18.8 / +15.9    -20.8 / +23.7
+                                                                             (11.2)           (6.3)
+T17    trim to the mean of the offsets at SS and FF                +160.8    -17.1 / +15.8    -18.7 / +22.2
+                                                                             (12.9)           (7.8)
+T18    T17, a padless pair late after its swaps delays the band    +160.8    as T17           as T17
+T19    T18, a second trim pass on the routed result                +162.0    -13.5 / +18.9    -16.4 / +15.4
+                                                                             (11.1)           (13.6)
+=====  ==========================================================  ========  ===============  ===============
+
+- T16: with the partition's late tail gone, the flow's aim put the pairs 12.9 ps after the top's
+  port registers (T15g 4.2 ps), toward the top's own late end. At SS that is right, but at FF
+  the pairs' port registers came 23 to 32 ps after the top's against 15 to 19 ps at SS. From the
+  clock pin to a partition pin the clock runs along the trunk's long wires, whose delay shrinks
+  less from SS to FF than the band tree's cells do: the pairs' top-level paths keep about 0.67
+  of their SS delay at FF, the band's paths 0.59.
+- T17: each pair is trimmed to the mean of its offsets from an aim at SS and one at FF, both
+  from the top's port registers as the layout clocks them and the partition's views and spreads
+  at that corner. The upper pair came to -4.2 / +3.7 ps. The lower pair has no pad of its own;
+  the swap of its tap to BUFx12f was judged to bring it to +2.7 ps, and it came out at +2.8 /
+  +12.2 ps once routed, because the pass judges the changed nets on their old wires.
+- T18: a padless pair that stays late after its swaps now delays the band by a pad. The pass
+  judged the lower pair at +2.7 ps, under the 6 ps that calls for it, so T18 equals T17.
+- T19: where a pair is still more than 6 ps off once routed, the trim runs a second pass. It
+  added a pad at the band's root and one to the upper pair, and turned the lower tap back to
+  BUFx12: lower pair -15.1 / +2.2 ps, upper pair -3.9 / +3.9 ps (flow's figures at SS / FF).
+
+The port-register group keeps 11.1 ps to the limit at SS and 13.6 ps at FF, against the aim of
+10 ps. What limits SS now is the top's own port registers, which span 32.4 ps at SS and 31.8 ps
+at FF, a little over half the 60 ps window (T15g 29.8 and 23.2 ps on S10). Their late end is
+four crossbar payload registers behind clock gates (``u_xbar.g_link[1].u_link.g_entry[2]`` and
+three others) whose gated trees come out 15 to 21 ps late on average once routed; the 32 gated
+trees' means spread from -6 to +24 ps about the top's port registers at SS. On the tree step's
+estimate the same trees spread from -13 to +14 ps, so the spread grows with routing, and no step
+balances the gated trees against the band after they are routed.
