@@ -146,3 +146,41 @@ the pairs are aimed at the slow corner. The aim of at least 10 ps to spare is mi
 at SS and 0.5 ps at FF. The side build of T15g had read +19.6 and +18.0 ps from a sign-off
 timing run alone; that build is gone, and the cause of the 1 to 2.5 ps difference was not
 found.
+
+Sixth run: layouts P4 and T19
+-----------------------------
+
+``make flat-timing`` and ``make port-skew`` at commit e0d87e3 on P4 (netlist and parasitics
+from its whole run S11) and on T19 (from the top's whole run S12, read while that run went on,
+once its parasitics were written). Flat timing took 30 minutes at four threads.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +143.6      +143.6 / +168.7         +30.3      +40.7 / +28.1
+func FF             +354.4      +299.1 / +367.2         +9.8       +12.8 / +7.8
+shift SS            +568.4      +5562.9 / +568.4        +30.3      +40.7 / +24.4
+shift FF            +856.1      +5731.2 / +856.1        +9.8       +12.8 / +3.7
+==================  ==========  ======================  =========  ======================
+
+Both checks pass. The flat port group (5,834 registers) lies within -13.5 / +19.4 ps of its
+mean of 456.1 ps at SS and -16.6 / +16.5 ps of 277.6 ps at FF, in both modes, so the margin to
+the 30 ps limit is 10.7 ps at SS and 13.5 ps at FF (T15g on P3: 9.2 and 9.5 ps). The
+partitions' port registers now lie within 8 ps of each instance's mean, and the group's ends
+are the top's own: 442.6 and 475.5 ps at SS, 32.9 ps apart, and 261.0 and 293.4 ps at FF. The
+latest at SS is a crossbar payload register behind a clock gate (``top_clock.rst``, T16 to T19).
+
+==========  =====================  =====================
+instance    port registers, SS     port registers, FF
+==========  =====================  =====================
+top         452.7 (442.6 - 475.5)  269.1 (261.0 - 293.4)
+u_collect0  465.4                  288.8
+u_collect1  464.1                  287.6
+u_collect2  458.2                  290.4
+u_collect3  454.4                  286.5
+==========  =====================  =====================
+
+The top alone on the partition's views reads 2 to 6 ps less hold at FF than flat timing (+7.8
+and +3.7 ps in the two modes against +9.8 flat), since a view's clock tree paths stand for the partition's
+registers as a whole. The check of the same sessions with the top's parasitics extracted by the
+check itself, before S12, had read 11.1 and 13.6 ps of margin.
