@@ -239,3 +239,53 @@ The drop is as on T14, since the grid did not change: the four partition nodes r
 24.0 mV on VDD and 19.9 to 23.5 mV on VSS, and every other pin of the solution lies within
 6.93 mV (0.99%) and 5.59 mV (0.80%), read from the run's voltage files. ``make check-ir`` on
 T15g gives 1.53% and 1.52%.
+
+Layout T19, whole run 8 (S12)
+-----------------------------
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d) on T19 at commit ecfb17c, with
+the partition's run S11 on P4, and flat timing beside it from 34 minutes in: 2 h 10 min, at
+most 45.1 GB in the command's process tree (72 MB of it in swap). The testbench now compiles in
+about a minute, so bench, coverage, gatesim and mutants finished long before drc. Times in
+seconds from the start::
+
+    PASS  lock, size, structure, placement, design, equiv (786), grid (978), crossings (1090),
+          bench 16 of 16 (1277), coverage (1495), parasitics, electrical, slack 42 of 42 (1520),
+          corners, rtl, lvs (1784), power (1903), macros 15 of 15, gatesim 24 of 24 (2962),
+          exceptions, clocks 16 of 16, constrained, sdc (3764), routing (4828), mutants (6450),
+          drc 3 of 3 (7714), levels, goals 5 of 5
+    OPEN  ir           0 of 2 items passed, 2692 s
+            fail drop/VDD: 3.4286 % (at most 2), 24 mV at u_collect0 (89.688, 232.072) [open: tool: ...]
+            fail drop/VSS: 3.3593 % (at most 2), 23.5 mV at u_collect1 (241.896, 232.06) [open: tool: ...]
+    N/A   antenna, frozen, rebuilt, faults, record
+    SIGNOFF OPEN amu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==========  ==========  ==========  ==========================  ==========================
+slack                       SS          TT          FF          T15g (S10) SS / TT / FF     T14 (S6) SS / TT / FF
+==========================  ==========  ==========  ==========  ==========================  ==========================
+setup, func                 +167.8 ps   +300.9 ps   +367.5 ps   +135.7 / +280.1 / +353.3    +88.5 / +250.7 / +321.0
+hold, func                  +27.3 ps    +17.0 ps    +8.1 ps     +32.1 / +19.2 / +10.3       +31.2 / +17.1 / +7.4
+setup, shift                +568.4 ps   +753.4 ps   +856.1 ps   +679.2 / +834.6 / +920.5    +481.1 / +700.4 / +824.7
+hold, shift                 +27.3 ps    +17.0 ps    +8.1 ps     +32.1 / +19.2 / +10.3       +31.2 / +17.1 / +7.4
+==========================  ==========  ==========  ==========  ==========================  ==========================
+
+Clock latency 456.0 ps at SS (272.5 ps at FF), skew 36.0 ps, slew 29.5 ps (T15g 449.8, 42.6,
+31.0), port skew 13.4 ps at SS against 58.8 (0 of 1,960 port registers over), 74,879 placed
+cells, die 176,388.4 um2 (goal at most 176,400), 0 DRC violations in the 368 windows drawn, line
+and branch coverage 99.8% and 99.7%, mutants 96.7% and 95.0% (survivors 6 and 96, as in S10).
+Power at the typical corner is 223.7 mW, 199.7 mW of it in the partitions and memories and 4.9
+mW in the top's clock.
+
+The worst hold path in both modes is the input ``rsp1_flit[111]`` into
+``u_xbar.g_link[1].u_link.port_data[111]``, +8.1 ps at FF. Hold is 2.2 to 4.8 ps below T15g's
+at every corner and, at SS and TT, 3.9 and 0.1 ps below T14's; at FF, the corner that binds,
+it stays above T14's. The routed trim added a pad at the band's root after hold repair, which
+puts some 23 ps (SS) and 13 ps (FF) more latency on the capturing register of every input path,
+whose reference is a number in the constraints; the derates on that latency explain about 1 ps
+of the loss, and the rest was not traced. A hold repair after the trim was not tried.
+
+The drop is unchanged, since the grid is: the four partition nodes read 22.7 to 24.0 mV on VDD
+and 19.9 to 23.5 mV on VSS, and every other pin of the solution lies within 6.93 mV (0.99%)
+and 5.59 mV (0.80%), read from the run's voltage files. ``make check-ir`` on T19 gives 1.53%
+and 1.52%. The ``amu:ir`` row stays as ``tool:``, and the top cannot reach SIGNOFF PASS while
+it stands.
