@@ -25,16 +25,16 @@ Clocks and resets
 - The ring controller and every unit on the ring share ``rst_ring_n``.
 
 The clocks enter at the top's north edge, ``clk_core`` at its centre. Their insertion in
-the routed layout (T15g with P3, flat timing of sign-off runs S9 and S10, the mean arrival
+the routed layout (T19 with P4, flat timing of sign-off runs S11 and S12, the mean arrival
 at the port registers) is:
 
 =========  ==========================  ==========  ==========
 clock      registers                   SS          FF
 =========  ==========================  ==========  ==========
-clk_core   top's port registers        447.5 ps    270.4 ps
-clk_core   partitions' port registers  446.8 to    276.1 to
-                                       449.8 ps    284.3 ps
-clk_ring   ring registers              110.2 ps    59.5 ps
+clk_core   top's port registers        452.7 ps    269.1 ps
+clk_core   partitions' port registers  454.4 to    286.5 to
+                                       465.4 ps    290.4 ps
+clk_ring   ring registers              100.9 ps    55.8 ps
 =========  ==========================  ==========  ==========
 
 The port budgets below count from these means, so a neighbor does not add the block's
@@ -89,16 +89,16 @@ Power and supply
 ----------------
 
 The block has one supply, VDD at 0.7 V, with VSS. Power at the typical corner with the
-testbench's workload activity is 41.5 mW for each partition (sign-off run S9) and 225.1 mW
-for the whole block, of which 199.6 mW lies in the four partitions and eight memories
-(power run on layout T14). The specification gives the drop 3% of the supply in all, of which
+testbench's workload activity is 41.5 mW for each partition (sign-off run S11) and 223.7 mW
+for the whole block, of which 199.7 mW lies in the four partitions and eight memories
+(sign-off run S12). The specification gives the drop 3% of the supply in all, of which
 1.0% is the partition's and 2.0% the top's.
 
 ============================================  ========  ========
 drop at the slow corner                       VDD       VSS
 ============================================  ========  ========
-partition, sign-off run S9                    0.16%     0.18%
-top, the layout's own solution (T15g)         1.53%     1.52%
+partition, sign-off run S11                   0.21%     0.21%
+top, the layout's own solution (T19)          1.53%     1.52%
 ============================================  ========  ========
 
 The chip feeds the block from bumps on M9. One VDD and one VSS bump stand in every 40 um by
@@ -263,7 +263,10 @@ committed constraints. We read each written file in a fresh session on layouts P
 same count of unconstrained endpoints and the same worst setup and hold slack at the slow
 corner as the committed files, at both levels and in both modes (for example +99.174 ps setup
 and +31.524 ps hold on the partition's functional mode, +123.476 ps and +27.568 ps on the
-top's).
+top's). On P4 and T19 (the hand-off after sign-off runs S11 and S12, read with each run's own
+extraction) the functional files gave the same worst setup and hold slack at the slow corner as
+the committed ones (+134.258 and +40.648 ps on the partition, +170.008 and +27.427 ps on the
+top); there the unconstrained endpoints and the shift mode were not compared.
 
 The timing model writer leaves out exceptions given with ``-through`` or ``-to``, which in
 the top's constraints are the bounded delays between ``clk_core`` and ``clk_ring``. The model

@@ -35,6 +35,13 @@ T15f   amu          routed          dd2dbc3*     +101.5    0       +9.9      non
 T15g   amu          routed          1ebc3ae      +125.6    0       +10.3     none      --     --
 S9     amu_collect  sign-off        10aa2b3      +99.8     0       +12.4     --        0      --
 S10    amu          sign-off        a3a3e58      +135.7    0       +10.3     --        0      --
+P4     amu_collect  routed          2b501ef      +127.6    0       +12.7     none      0      8,791
+S11    amu_collect  sign-off        2b501ef      +143.6    0       +12.7     --        0      --
+T16    amu          routed          2b501ef      +159.3    0       --        none      0      --
+T17    amu          routed          2b501ef*     +160.8    0       --        none      0      --
+T18    amu          routed          2b501ef*     +160.8    0       --        none      0      --
+T19    amu          routed          b677952      +162.0    0       +8.1      none      0      --
+S12    amu          sign-off        ecfb17c      +167.8    0       +8.1      --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -47,7 +54,9 @@ of the scripts on a side line that did not land (T15a with 50 um BUFx12 repeater
 the computed aim, T15e with the setup margin and without the aim, T15f with the aim and without
 the margin), so they cannot be rebuilt. T15g ran on the scripts of 1ebc3ae, built outside the
 main build folder, and the main build rebuilt it from those scripts at 10aa2b3 (S10 judges
-that rebuild). Their hold
+that rebuild). P4 and T16 to T19 were built in the main build folder; T17 and T18 (marked *)
+ran on versions of the top's trim script between 2b501ef and b677952 that were not committed,
+and ``top_clock.rst`` describes each. P4's hold is the sign-off figure of S11. Their hold
 column is the sign-off slack check's hold at FF; their WNS is the flow's own final figure, and
 ``top_clock.rst`` gives the sign-off setup.
 
@@ -59,20 +68,21 @@ Records
 * ``top_placement.rst``: P03 to P05, the response crossbar path and the placement of the
   top's logic in the north band.
 * ``partition_placement.rst``: P06.
-* ``partition_route.rst``: P1 to P3 and the partition's sign-off runs 1 to 6 (S2, S3, S5, S7
-  and S9 in the table); S3, S5, S7 and S9 are SIGNOFF PASS, S5, S7 and S9 on the GDS streamed
-  without dates (S9 on P3 rebuilt after the build folder was cleared).
+* ``partition_route.rst``: P1 to P4 and the partition's sign-off runs 1 to 7 (S2, S3, S5, S7,
+  S9 and S11 in the table); S3, S5, S7, S9 and S11 are SIGNOFF PASS, S5 and later on the GDS streamed
+  without dates (S9 on P3 rebuilt after the build folder was cleared, S11 on P4).
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
-  T14 with the corrected limits, the cut run S8, and whole run 7 on T15g (S10; SIGNOFF OPEN,
-  ir open on its tool row).
-* ``handoff.rst``: the files that ``make handoff`` wrote after S9 and S10, with their sizes and
+  T14 with the corrected limits, the cut run S8, whole run 7 on T15g (S10) and whole run 8 on
+  T19 (S12), both SIGNOFF OPEN with ir open on its tool row.
+* ``handoff.rst``: the files that ``make handoff`` wrote after S11 and S12, with their sizes and
   sources.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 * ``mutants.rst``: the mutants that S5 and S6 left alive, the tests that now catch four of
   them, and why the other five are not caught.
-* ``top_clock.rst``: the census of the top's hold buffers on T14, their causes, and the layouts
-  T15a to T15g (north clock entry, faster trunk, the pairs' aim computed by the flow).
+* ``top_clock.rst``: the census of the top's hold buffers on T14, their causes, the layouts
+  T15a to T15g (north clock entry, faster trunk, the pairs' aim computed by the flow), and T16
+  to T19 on P4 (the tap trim at both corners).
 
