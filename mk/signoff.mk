@@ -2,11 +2,12 @@
 # Both levels are rebuilt to GDS (each step reruns only when its inputs changed), then the sign-off
 # command runs whole on the partition and then on the top, one at a time, followed by the project's
 # own checks. Every step runs even after a failure, and the target fails if any step failed.
-# Jobs for each level's run. At four jobs the partition's run took at most 18.6 GB, and the top's
-# reached 47.2 GB about 45 minutes in (whole runs S7 and S8), more than a 48 GB machine holds without
-# swap, so the top runs two jobs at a time.
+# Jobs for each level's run. At four jobs the partition's run took at most 16.2 GB (S11), and the
+# top's reached 45.1 GB (S12). At two jobs the top's reached 47.4 GB 16 minutes in, 9.6 GB of it in
+# swap; 20 minutes in, the command's own process held 17 GB and one proof job 11 GB. Fewer jobs do not
+# keep it under 48 GB, so the top runs one job at a time.
 SIGNOFF_CORES_amu_collect ?= 4
-SIGNOFF_CORES_amu ?= 2
+SIGNOFF_CORES_amu ?= 1
 
 SIGNOFF_STEPS := \
   gds@amu_collect \
