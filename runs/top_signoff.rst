@@ -289,3 +289,28 @@ and 19.9 to 23.5 mV on VSS, and every other pin of the solution lies within 6.93
 and 5.59 mV (0.80%), read from the run's voltage files. ``make check-ir`` on T19 gives 1.53%
 and 1.52%. The ``amu:ir`` row stays as ``tool:``, and the top cannot reach SIGNOFF PASS while
 it stands.
+
+Memory of the whole runs
+------------------------
+
+The process tree of each run was sampled every 20 seconds (resident memory of every process
+under the command, summed, and the machine's swap in use). The machine has 47 GB of memory and,
+for these runs, 40 GB of swap added by hand.
+
+==============================  =====  ==============  ==================================  ==========
+run                             jobs   time            peak, process tree                  swap used
+==============================  =====  ==============  ==================================  ==========
+S11, partition on P4            4      44 min          16.2 GB                             1.8 GB
+S12, top on T19                 4      2 h 10 min      45.1 GB                             72 MB
+top on T19, stopped at 21 min   2      (stopped)       47.4 GB, 16 minutes in              9.6 GB
+top on T19, stopped at 58 min   1      (stopped)       40.0 GB in the first 58 minutes     none
+==============================  =====  ==============  ==================================  ==========
+
+The two shorter runs were measurements only, each with an ``--out`` folder of its own, and were
+stopped; neither gave a verdict. At two jobs the peak came 16 minutes in, before ``lvs``
+finished, and was higher than S12's at four jobs, so fewer jobs alone do not keep the top under
+48 GB.
+At one job the command's own process held 26.5 GB after 58 minutes, when only ``equiv`` and
+``crossings`` had finished; the later checks at one job were not measured, and the whole run at
+one job would take several hours. ``make signoff`` now runs the top at one job. Whether it
+completes on a 48 GB machine without swap is not shown by any run here.

@@ -97,14 +97,17 @@ Open:
   stop, and T14's record is S6 (old limits) with its power and drop run.
 - Each response and ingress input still needs about two hold buffers: the 5% derates on both
   clock paths of a port, which share nothing with the reference register, come to about 27 ps
-  at 271 ps of latency, more than the port and its input buffer give.
+  at 272 ps of latency (FF), more than the port and its input buffer give.
 - Of the nine mutants that S5 and S6 left alive, four are caught by new tests and five are
   not: four look equivalent or unreachable, one is not proved either way
   ([runs/mutants.rst](runs/mutants.rst)). S11 and S12 caught 28 of 30 and 19 of 20 in the
   partition, 96.7% and 95.0% at the top.
 - At four jobs the top's whole run reached 45.1 GB in the command's process tree (S12, 2 h 10
-  min, 72 MB in swap; S10 47.5 GB), so `make signoff` runs the top at two jobs; that setting's
-  peak has not been measured, and no clean `make signoff` from a fresh clone has been run.
+  min, 72 MB in swap). At two jobs a measuring run reached 47.4 GB in 16 minutes (9.6 GB in
+  swap), and at one job 40.0 GB in its first 58 minutes, after which both were stopped, so
+  `make signoff` runs the top at one job; whether that completes on a 48 GB machine without swap
+  is not shown ([runs/top_signoff.rst](runs/top_signoff.rst)). No clean `make signoff` from a
+  fresh clone has been run.
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the design review (R17) stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
