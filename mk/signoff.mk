@@ -3,11 +3,12 @@
 # command runs whole on the partition and then on the top, one at a time, followed by the project's
 # own checks. Every step runs even after a failure, and the target fails if any step failed.
 # Jobs for each level's run. At four jobs the partition's run took at most 16.2 GB (S11), and the
-# top's reached 45.1 GB (S12). At two jobs the top's reached 47.4 GB 16 minutes in, 9.6 GB of it in
-# swap; 20 minutes in, the command's own process held 17 GB and one proof job 11 GB. Fewer jobs do not
-# keep it under 48 GB, so the top runs one job at a time.
+# top's reached 45.1 GB (S12, 2 h 10 min). At two jobs the top's reached 47.4 GB 16 minutes in, 9.6 GB
+# of it in swap, and at one job 40.0 GB in its first 58 minutes with two of its checks done: fewer jobs
+# do not bring it far below the machine's memory and make the run several times longer, so both levels
+# run at four jobs. The top's run needs about 46 GB.
 SIGNOFF_CORES_amu_collect ?= 4
-SIGNOFF_CORES_amu ?= 1
+SIGNOFF_CORES_amu ?= 4
 
 SIGNOFF_STEPS := \
   gds@amu_collect \
