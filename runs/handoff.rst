@@ -6,7 +6,12 @@ Hand-off listing
 build variable set to its full path, so the target was given the same path, every layout step
 was found current by its key, and the manifest names files by that path; below, the path is
 shortened to ``build/``. The target wrote 26 files and the manifest below in 75 seconds. The top
-is SIGNOFF OPEN on its drop row, so this is not a release hand-off.
+is SIGNOFF OPEN on its drop row, so this is not a signed-off hand-off.
+
+The release run (``release.rst``, ``make signoff`` from a fresh clone of dc8ac01 with an empty
+build folder) wrote the same 26 files and manifest after its runs S13 and S14: the manifest's
+sizes and sources equal those below, 20 files are byte for byte the same, and the six SPEF files
+differ only in their date line. That hand-off is release 1.0's.
 
 ::
 

@@ -192,3 +192,11 @@ The worst drop points are now the memory clock buffers themselves (1.47 mV at
 arrive after the registers (267.7 ps at ``u_check.u_macro/clk`` against 222.6 ps at the
 earliest register in the flow's final report, where P3 read 280.6 ps); the memories' launch
 and capture paths keep their slack at every corner in S11.
+
+Release run S13
+---------------
+
+The release run (``release.rst``: ``make signoff`` from a fresh clone of dc8ac01) rebuilt P4
+from scratch, with a GDS byte for byte S11's, and ran the partition's whole sign-off at four
+jobs in 35 minutes: SIGNOFF PASS, 29 groups passed, record 21 of 21, every figure equal to
+S11's.

@@ -42,6 +42,8 @@ T17    amu          routed          2b501ef*     +160.8    0       --        non
 T18    amu          routed          2b501ef*     +160.8    0       --        none      0      --
 T19    amu          routed          b677952      +162.0    0       +8.1      none      0      --
 S12    amu          sign-off        ecfb17c      +167.8    0       +8.1      --        0      --
+S13    amu_collect  sign-off        dc8ac01      +143.6    0       +12.7     --        0      --
+S14    amu          sign-off        dc8ac01      +167.8    0       +8.1      --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -59,6 +61,8 @@ ran on versions of the top's trim script between 2b501ef and b677952 that were n
 and ``top_clock.rst`` describes each. P4's hold is the sign-off figure of S11. Their hold
 column is the sign-off slack check's hold at FF; their WNS is the flow's own final figure, and
 ``top_clock.rst`` gives the sign-off setup.
+S13 and S14 ran in a fresh clone of dc8ac01 with a build folder of its own, rebuilt from
+scratch (``release.rst``); the GDS of both levels is byte for byte that of P4 and T19.
 
 Records
 -------
@@ -77,6 +81,9 @@ Records
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
   T14 with the corrected limits, the cut run S8, whole run 7 on T15g (S10) and whole run 8 on
   T19 (S12), both SIGNOFF OPEN with ir open on its tool row.
+* ``release.rst``: the release run, ``make signoff`` from a fresh clone of dc8ac01: both levels
+  rebuilt, S13 (partition, SIGNOFF PASS) and S14 (top, SIGNOFF OPEN on the drop's tool row),
+  the project's own checks and the hand-off, 17 of 17 steps passed in 3 h 4 min.
 * ``handoff.rst``: the files that ``make handoff`` wrote after S11 and S12, with their sizes and
   sources.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.

@@ -312,5 +312,29 @@ finished, and was higher than S12's at four jobs, so fewer jobs alone do not kee
 48 GB.
 At one job the command's own process held 26.5 GB after 58 minutes, when only ``equiv`` and
 ``crossings`` had finished; the later checks at one job were not measured, and the whole run at
-one job would take several hours. ``make signoff`` now runs the top at one job. Whether it
-completes on a 48 GB machine without swap is not shown by any run here.
+one job would take several hours. ``make signoff`` ran the top at one job from 245ce7b and at
+four jobs again from dc8ac01. Whether the top's run completes on a 48 GB machine without swap
+is not shown by any run here.
+
+The release run (S14)
+---------------------
+
+``make signoff`` from a fresh clone of dc8ac01 (``release.rst``) ran the top's whole run at
+four jobs on the rebuilt T19, whose GDS is byte for byte S12's. SIGNOFF OPEN, 29 passed, open:
+ir, in 1 h 50 min; the record check passed 22 of 22, and every figure equals S12's (setup func
+SS/TT/FF +167.8/+300.9/+367.5 ps, hold +27.3/+17.0/+8.1 ps, 223.7 mW). The drop's tool row,
+tried again, reads as in S12: 3.43% VDD at ``u_collect0`` and 3.36% VSS at ``u_collect1``,
+each at the partition's instance node.
+
+The process tree of the whole ``make signoff`` held at most 45.0 GB resident (16:45, the top's
+equivalence proofs), with a stopped baseline run beside it for its first 55 minutes; from then
+on, swapped memory counted too, at most 43.5 GB.
+
+Baseline on T14 with the corrected limits, second attempt
+----------------------------------------------------------
+
+T14 was rebuilt from 78889ef (the commit of S8) in a build folder of its own, with the drop's pending
+row of dc8ac01 in place of that commit's empty pending list. The partition's run on that rebuild (P3) was
+stopped 55 minutes in, with 14 groups passed, to leave the machine to the release run; the top's
+run on T14 was not started. No whole top run on T14 with the corrected limits is on record.
+

@@ -1,0 +1,112 @@
+Release run
+===========
+
+``make signoff`` from a fresh clone of commit dc8ac01, with an empty build folder and an
+empty HOME, started 15:50 UTC on 2026-12-25 and ended 18:54 (3 h 4 min wall time, 657 min of
+user CPU). It rebuilt both levels to GDS, ran the sign-off command whole on the partition (S13)
+and then on the top (S14), each at four jobs, and then the project's own checks and the
+hand-off. All 17 steps passed; the partition is SIGNOFF PASS and the top SIGNOFF OPEN, with
+only its drop open on the pending ``tool:`` row. The command was signoff 1.6d.
+
+For its first 55 minutes a second build and partition run (layout T14 at 78889ef, for a
+baseline; see ``top_signoff.rst``) ran beside it and was then stopped, so the partition's run
+and the first minutes of the top's shared the machine.
+
+Steps
+-----
+
+::
+
+    === SIGN-OFF SUMMARY                      end (UTC)
+    PASS  gds amu_collect                      15:52
+    PASS  gds amu                              15:56
+    PASS  signoff-level amu_collect            16:31
+    PASS  signoff-level amu                    18:21
+    PASS  check-floorplan amu_collect          18:22
+    PASS  check-floorplan amu                  18:22
+    PASS  check-bumps amu                      18:22
+    PASS  check-ir amu                         18:22
+    PASS  check-withdrawn all                  18:23
+    PASS  check-vt amu_collect                 18:23
+    PASS  check-vt amu                         18:23
+    PASS  scan-shift amu_collect               18:24
+    PASS  scan-shift amu                       18:30
+    PASS  bench-4state amu                     18:30
+    PASS  flat-timing amu                      18:46
+    PASS  port-skew amu                        18:49
+    PASS  handoff amu                          18:54
+    17 passed, 0 failed
+
+The end times are those of each step's log in the build folder; the summary lines are the
+target's own. ``signoff-level`` passes on SIGNOFF OPEN, which exits 0; the verdicts follow.
+
+Partition, S13
+--------------
+
+::
+
+    signoff 1.6d: amu_collect (block, asap7); logs in build/signoff/amu_collect
+    PASS  lock 2/2, size 2/2, structure 7/7, design 14/14, grid 7/7, placement 4/4, lvs 7/7,
+          crossings 2/2, equiv 6/6, coverage 3/3, macros 11/11, rtl 7/7, power 3/3, ir 2/2,
+          routing 5/5, parasitics 3/3, electrical 13/13, slack 36/36, corners 11/11,
+          bench 15/15, exceptions 3/3, clocks 10/10, constrained 19/19, sdc 20/20, drc 3/3,
+          gatesim 24/24, mutants 2/2, goals 2/2, record 21/21
+    N/A   frozen, rebuilt, antenna, levels, faults
+    SIGNOFF PASS amu_collect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+35 minutes. Figures equal S11's: setup func SS/TT/FF +143.6/+255.1/+299.2 ps, hold
++40.7/+24.2/+12.7 ps, shift setup +5,563/+5,678/+5,731 ps; clock skew 8.6 ps, port-register
+skew 4.0 ps, clock pin slew 30.7 ps; drop 0.21% on each rail; 41.51 mW; die 20,686.8 um2;
+mutants 93.3% and 95.0% (control).
+
+Top, S14
+--------
+
+::
+
+    signoff 1.6d: amu (block, asap7); logs in build/signoff/amu
+    PASS  lock 2/2, size 2/2, structure 7/7, placement 4/4, design 14/14, crossings 5/5,
+          grid 7/7, equiv 6/6, bench 16/16, parasitics 3/3, electrical 13/13, slack 42/42,
+          corners 11/11, rtl 7/7, coverage 3/3, power 4/4, lvs 7/7, macros 15/15,
+          gatesim 24/24, exceptions 3/3, constrained 19/19, clocks 16/16, sdc 21/21,
+          routing 6/6, mutants 2/2, drc 3/3, levels 1/1, goals 5/5, record 22/22
+    OPEN  ir           0 of 2 items passed, 2103 s
+            fail drop/VDD: 3.4286 % (at most 2), 24 mV at u_collect0 (89.688, 232.072) [open: tool: ...]
+            fail drop/VSS: 3.3593 % (at most 2), 23.5 mV at u_collect1 (241.896, 232.06) [open: tool: ...]
+    N/A   rebuilt, frozen, antenna, faults
+    SIGNOFF OPEN amu (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+1 h 50 min. The record check passed 22 of 22 against S12's recorded figures, and every figure
+equals S12's: setup func SS/TT/FF +167.8/+300.9/+367.5 ps, hold +27.3/+17.0/+8.1 ps, shift
+setup +568.4/+753.4/+856.1 ps; latency 456.0 ps at SS, skew 36.0 ps, clock pin slew 29.5 ps,
+port-register skew 13.4 ps; 223.7 mW; die 176,388.4 um2; mutants 96.7% and 95.0%. The drop row
+reads as in S12: the partitions' instance nodes at 3.43% and 3.36%.
+
+Own checks
+----------
+
+Each as its log ends:
+
+- ``check-floorplan``: passes at both levels.
+- ``check-bumps``, ``check-ir``: pass; the top's own drop solution 1.53% VDD, 1.52% VSS.
+- ``check-withdrawn``: no netlist instances the withdrawn memory shape.
+- ``check-vt``: SLVT 0.3% partition, 4.3% top.
+- ``scan-shift``: 4 of 4 partition chains and 17 of 17 top chains.
+- ``bench-4state``: BENCH PASS (run ``xcheck``, 62 atomics, no control output unknown).
+- ``flat-timing``: PASS; flat setup +143.6 ps at func SS, flat hold +30.3 ps at SS and +9.8 ps
+  at FF, in both modes.
+- ``port-skew``: PASS; the flat port group within -13.5 / +19.3 ps of its mean at SS and
+  -16.5 / +16.5 ps at FF in both modes (limit 30 ps).
+- ``handoff``: 26 files and the manifest. Compared with the hand-off written after S11 and S12
+  (``handoff.rst``), 20 files are byte for byte the same and the six SPEF files differ only in
+  their date line.
+
+Memory
+------
+
+The process tree of ``make signoff`` was sampled every 20 seconds. Its resident memory peaked
+at 45.0 GB at 16:45, during the top's equivalence proofs, while the stopped baseline run still
+held memory beside it and the machine's swap held 20 GB; from 16:46 on, with each process's
+swapped memory counted as well, the tree held at most 43.5 GB. The top's run needs about
+46 GB at four jobs (S12 alone: 45.1 GB); this run does not show that it completes on a 48 GB
+machine without swap.

@@ -17,12 +17,23 @@ instance node at its centre and reads 3.43% of VDD there, while every standard-c
 same solution lies within 0.99%; the project's own drop check stands in (1.53%). Both levels are
 routed with no router violation and have GDS.
 
+**Release 1.0 is declared at commit `dc8ac01`, not signed off.** A clean `make signoff` from a
+fresh clone of that commit, with an empty build folder and an empty HOME, rebuilt both levels
+and passed all 17 of its steps in 3 h 4 min: the partition's run S13 ended in SIGNOFF PASS, the
+top's run S14 in SIGNOFF OPEN with only the drop open on its `tool:` row, and every one of the
+project's own checks passed ([runs/release.rst](runs/release.rst)). A fault of the sign-off
+command stays listed with its best figure and cause while the release goes on from the best
+routed database; the hand-off that the run wrote in `build/handoff/` is the release
+([runs/handoff.rst](runs/handoff.rst)).
+
 ## Targets
 
 Figures come from the runs in [runs/runs.rst](runs/runs.rst) and the testbench runs at the
 commit named. S11 is the partition's whole sign-off run on its layout P4 (SIGNOFF PASS) and
 S12 the top's whole run on its layout T19, built on P4. S9 and S10 are the previous pair (P3 and
-T15g), and T14 the top layout before those. "Not yet" marks a target that no run has measured.
+T15g), and T14 the top layout before those. The release run repeated S11 and S12 at `dc8ac01`
+as S13 and S14 on the same layouts, byte for byte, with the same figures. "Not yet" marks a
+target that no run has measured.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
@@ -65,12 +76,13 @@ Closed: the specification and its review table, three protocol models, the RTL o
 unit, the self-checking testbench (12 runs, all passing; line and branch coverage pass the
 sign-off bar at both levels and are held in CI), constraints for both modes at both levels,
 synthesis, scan, clock trees, routing and GDS at both levels (GDS streamed without dates, so a
-rebuild gives the same bytes), the partition's whole sign-off (S3, S5, S7, S9 and S11, SIGNOFF PASS, the last
-on P4, [runs/partition_route.rst](runs/partition_route.rst)), flat timing and the port-register
+rebuild gives the same bytes), the partition's whole sign-off (S3, S5, S7, S9, S11 and S13, SIGNOFF PASS, the last
+two on P4, [runs/partition_route.rst](runs/partition_route.rst)), flat timing and the port-register
 check across the hierarchy with at least 10 ps to spare at SS and FF in both modes
 ([runs/flat_timing.rst](runs/flat_timing.rst)), the scan shift simulation through all 4
 partition chains and all 17 top chains, the project's own checks on P4 and T19, and the
-hand-off views of both levels (`make handoff`).
+hand-off views of both levels (`make handoff`), and a clean `make signoff` from a fresh clone
+(17 of 17 steps, [runs/release.rst](runs/release.rst)).
 
 Open:
 
@@ -79,11 +91,12 @@ Open:
   is open. The sign-off command solves the top's grid with each partition as one instance node
   on M1 at its centre, where the partition has no pin, and reads 3.43% on VDD and 3.36% on VSS
   there; in the same solution every standard-cell pin lies within 0.99% and 0.80%. `amu:ir`
-  stands in `signoff/pending` as a `tool:` row (tried again in S12 with the same result), and
+  stands in `signoff/pending` as a `tool:` row (tried again in S12 and S14 with the same result), and
   `make check-ir` (the layout's own solution, each partition's current spread over its straps)
   stands in at 1.53% and 1.52% of the slow corner's supply against the top's 2.0% share. With
   the partition's 0.21%, the levels add to at most 1.8%, within 3%. The top therefore cannot
-  reach SIGNOFF PASS while that row stands, and release 1.0 is not declared.
+  reach SIGNOFF PASS while that row stands: release 1.0 is declared at `dc8ac01` as not signed
+  off.
 - T19 ([runs/top_clock.rst](runs/top_clock.rst)) replaces T15g in the flow, although its whole
   run is SIGNOFF OPEN rather than PASS (on the same drop row) and its hold slack is below
   T15g's at every corner and below T14's at SS and TT (+27.3 ps against +31.2, +17.0 against
@@ -94,7 +107,9 @@ Open:
   four crossbar payload registers behind clock gates arrive late once routed, and no step
   balances the gated trees after routing.
 - No whole top run on T14 with the corrected limits is on record: S8 was cut off by a machine
-  stop, and T14's record is S6 (old limits) with its power and drop run.
+  stop, and a second attempt on T14 rebuilt from S8's commit was stopped during its partition
+  run to leave the machine to the release run. T14's record is S6 (old limits) with its power
+  and drop run.
 - Each response and ingress input still needs about two hold buffers: the 5% derates on both
   clock paths of a port, which share nothing with the reference register, come to about 27 ps
   at 272 ps of latency (FF), more than the port and its input buffer give.
@@ -103,11 +118,11 @@ Open:
   ([runs/mutants.rst](runs/mutants.rst)). S11 and S12 caught 28 of 30 and 19 of 20 in the
   partition, 96.7% and 95.0% at the top.
 - At four jobs the top's whole run reached 45.1 GB in the command's process tree (S12, 2 h 10
-  min, 72 MB in swap). At two jobs a measuring run reached 47.4 GB in 16 minutes (9.6 GB in
-  swap), and at one job 40.0 GB in its first 58 minutes, after which both were stopped, so
-  `make signoff` runs the top at one job; whether that completes on a 48 GB machine without swap
-  is not shown ([runs/top_signoff.rst](runs/top_signoff.rst)). No clean `make signoff` from a
-  fresh clone has been run.
+  min, 72 MB in swap), and the release run's whole process tree 45.0 GB resident. At two jobs a
+  measuring run reached 47.4 GB in 16 minutes (9.6 GB in swap), and at one job 40.0 GB in its
+  first 58 minutes, after which both were stopped. `make signoff` runs both levels at four jobs
+  and needs about 46 GB; that it completes on a 48 GB machine without swap is not shown (this
+  machine has 47 GB and 40 GB of swap; [runs/top_signoff.rst](runs/top_signoff.rst)).
 - Cell counts are 2.0 times (partition) and 2.6 times (top) the plan's estimate ([runs/sizing.rst](runs/sizing.rst)).
 - The spread-traffic case of the design review (R17) stays open with the figure above
   ([doc/design_review.rst](doc/design_review.rst)).
@@ -141,7 +156,7 @@ minutes with the partition's whole run beside it (2b501ef, process tree at most 
 | `make check-ir`, `make check-bumps` | the top's bump-fed drop against its share; the sign-off's bump list against the layout's |
 | `make flat-timing`, `make port-skew` | timing and port-register clock arrival across the hierarchy |
 | `make hold-census` | where the top's hold buffers end and what each class of path needs (analysis; `CENSUS_RUN=` a sign-off run folder) |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
+| `make signoff` | both levels to GDS, the sign-off command on each at four jobs, then the project's own checks and the hand-off (3 h 4 min from a fresh clone, about 46 GB) |
 | `make handoff` | GDS, abstracts, timing views, netlists with and without supply pins, parasitics, stand-alone constraints and pin order of both levels, with a manifest, in `build/handoff/` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
