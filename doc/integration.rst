@@ -50,7 +50,7 @@ Links
   ``mreq_`` and ``cpl_``. The block holds at most 31 credits on each. For one flit per
   cycle a neighbor must offer at least n + 3 credits, where n is the number of edges that
   its receiver takes from capturing a flit to registering the credit for it. A receiver
-  built like the block's own (n = 2) needs 5, and we recommend 8.
+  built like the block's own (n = 2) needs 5, and 8 is recommended.
 - A response link delivers responses in any order. The block drops a response of an old
   generation, or one for a tag that is not open, and counts it as stale.
 
@@ -258,7 +258,7 @@ its reference pin, and that register serves every corner.
 - ``LEVEL_shift.sdc`` holds the shift mode, with both held high.
 
 ``write_sdc`` keeps no comments, so the written reasons for the exceptions stand only in the
-committed constraints. We read each written file in a fresh session on layouts P3 and T15g
+committed constraints. Each written file was read in a fresh session on layouts P3 and T15g
 (the partition with its sign-off extraction, the top with the layout's own), and it gave the
 same count of unconstrained endpoints and the same worst setup and hold slack at the slow
 corner as the committed files, at both levels and in both modes (for example +99.174 ps setup

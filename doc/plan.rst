@@ -446,7 +446,7 @@ So the pin must stay low for at least 60 + 3.5 - 5.9 = 57.6 ns. The reverse dire
 met with any length, because the ring half's first active edge comes at least 100 ns
 after the pin rises, later than any core toggle can settle. The core domain itself needs
 three core edges, and the pipelines, credit counters and ``QUIET_CYCLES`` window restart
-from the release whatever the length. We specify 80 ns, four ring periods, for both resets, which
+from the release whatever the length. The specification sets 80 ns, four ring periods, for both resets, which
 leaves one ring period of margin. Both clocks must run while a reset is low.
 
 Scan

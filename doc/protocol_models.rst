@@ -72,7 +72,7 @@ Checks:
 
 Decisions taken while writing the model:
 
-* A core reset clears both ends of every link, so flits in our link buffers and in the
+* A core reset clears both ends of every link, so flits in the block's link buffers and in the
   neighbors' link buffers are lost. Members and the switch keep theirs, and their answers
   arrive later.
 * The member response time of the interface specification (from the request launch to
@@ -103,9 +103,9 @@ Findings:
   response of the other generation sent to its tag, and complete with their own values.
 * With the quiet window in place, the model passes with the generation check removed,
   because every old response meets a tag that is not open. The generation bit still
-  covers one core reset if a member breaks ``MEMBER_TIMEOUT``. We keep both.
+  covers one core reset if a member breaks ``MEMBER_TIMEOUT``. The design keeps both.
 * The model without the quiet window and with one core reset alone ran past the limit, so
-  we have no result for that case.
+  there is no result for that case.
 
 Pipeline model
 --------------
@@ -177,7 +177,7 @@ Findings:
   tags of one member each are enough: two responses back to back, and a third launched
   while the first is in C6. The third completion finds a full buffer (18 cycles).
   The registered ``rsp_ready`` with one spare entry, as the plan states, passes at every
-  depth we ran (three entries in the threshold run). The backpressure run covers it
+  depth that was run (three entries in the threshold run). The backpressure run covers it
   with 96 distinct tags of three members, the completion link held off for 2,000 cycles
   with two credits, and the same lines sent again afterwards, so that every completion
   must leave and every tag return. It uses three-member tags and sends on each link in
