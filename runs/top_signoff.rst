@@ -284,6 +284,32 @@ puts some 23 ps (SS) and 13 ps (FF) more latency on the capturing register of ev
 whose reference is a number in the constraints; the derates on that latency explain about 1 ps
 of the loss, and the rest was not traced. A hold repair after the trim was not tried.
 
+A trace compared the input ports' hold on T19 and on T15g rebuilt from 10aa2b3, each
+timed alone with the open timer on its routed database and the layout's own extraction (not
+the sign-off run's), functional mode, worst hold slack of each input class in ps:
+
+===============  =============  =============
+input class      FF, T15g/T19   SS, T15g/T19
+===============  =============  =============
+``req_flit``     +13.0 / +22.0  +40.6 / +59.3
+``rsp0_flit``    +16.3 / +14.9  +48.8 / +38.8
+``rsp1_flit``    +18.9 / +9.9   +56.5 / +32.8
+``rsp2_flit``    +16.4 / +13.7  +52.3 / +53.3
+``rsp3_flit``    +16.0 / +16.5  +54.0 / +43.3
+``ring_in_flit`` +8.8 / +9.0    +27.6 / +28.5
+===============  =============  =============
+
+Both bands carry four pads above their tree (T15g four from the tree step; T19 three from the
+tree step and one from the trim), so the band's latency is alike, and the loss is not the pad's
+delay itself. The input delay stands at a register near the mean arrival, which the timer takes
+early, while the capturing register is taken late, and it gives no reconvergence credit between
+them although both clock paths run through the same trunk and band root: on T19's
+``rsp1_flit[111]`` at FF the shared part alone reads 138.6 ps early against 158.0 ps late, 19.4
+ps of the 33.8 ps between the reference (253.1 ps) and the capturing register
+(``port_data[111]``, 286.9 ps). The rest is that register's own later leaf. Which registers
+of each link end late differs between the two layouts (``rsp1`` loses 9 to 24 ps, ``req`` gains
+9 to 19), and why the hold repair left ``rsp1`` with less margin on T19 was not traced.
+
 The drop is unchanged, since the grid is: the four partition nodes read 22.7 to 24.0 mV on VDD
 and 19.9 to 23.5 mV on VSS, and every other pin of the solution lies within 6.93 mV (0.99%)
 and 5.59 mV (0.80%), read from the run's voltage files. ``make check-ir`` on T19 gives 1.53%

@@ -111,8 +111,10 @@ Open:
   run to leave the machine to the release run. T14's record is S6 (old limits) with its power
   and drop run.
 - Each response and ingress input still needs about two hold buffers: the 5% derates on both
-  clock paths of a port, which share nothing with the reference register, come to about 27 ps
-  at 272 ps of latency (FF), more than the port and its input buffer give.
+  clock paths of a port come to about 27 ps at 272 ps of latency (FF), more than the port and
+  its input buffer give, since the timer gives an input's reference register no reconvergence
+  credit against the capturing one although both run through the same trunk and band root
+  (19.4 ps of it on the shared part alone on T19's worst input, [runs/top_signoff.rst](runs/top_signoff.rst)).
 - Of the nine mutants that S5 and S6 left alive, four are caught by new tests and five are
   not: four look equivalent or unreachable, one is not proved either way
   ([runs/mutants.rst](runs/mutants.rst)). S11 and S12 caught 28 of 30 and 19 of 20 in the
