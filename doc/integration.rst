@@ -8,6 +8,12 @@ the chip around the block must provide and what it receives. The ports, flits an
 protocols are specified in Opotiki-AMU interface, and the floorplan and clocking in
 Opotiki-AMU plan.
 
+Release 1.0 is the hand-off that ``make signoff`` writes at commit dc8ac01 (sign-off runs S13
+and S14 on layouts P4 and T19, whose figures equal those of S11 and S12 quoted below). The
+partition is signed off; the top is not, since the sign-off command's static drop check stays
+open on a fault of the command, with the layout's own drop solution standing in (see Power and
+supply).
+
 Clocks and resets
 -----------------
 
