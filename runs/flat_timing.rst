@@ -184,3 +184,44 @@ The top alone on the partition's views reads 2 to 6 ps less hold at FF than flat
 and +3.7 ps in the two modes against +9.8 flat), since a view's clock tree paths stand for the partition's
 registers as a whole. The check of the same sessions with the top's parasitics extracted by the
 check itself, before S12, had read 11.1 and 13.6 ps of margin.
+
+Seventh run: layouts P4 and T20
+-------------------------------
+
+``make flat-timing`` and ``make port-skew`` at commit 1940348 on P4 (netlist and parasitics
+extracted by the check from the routed partition) and on T20 (from the top's whole run S15,
+read while that run went on, once its parasitics were written). Both took 25 minutes at four
+threads.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +133.0      +133.1 / +134.8         +28.5      +40.8 / +28.5
+func FF             +347.9      +300.3 / +358.4         +8.2       +13.7 / +8.2
+shift SS            +488.6      +5560.3 / +488.6        +28.5      +40.8 / +28.5
+shift FF            +823.5      +5731.0 / +823.5        +8.2       +13.7 / +6.9
+==================  ==========  ======================  =========  ======================
+
+Both checks pass. Flat setup at SS (+133.0 ps) is the partition's own worst path as the check
+extracts it; the top alone reads +134.8 ps (T19 +168.7), and the worst path across a partition
+boundary, from ``u_collect2``'s completion data to the top's completion register, +161.0 ps.
+The flat port group
+(5,833 registers) lies within -14.1 / +14.6 ps of its mean of 456.4 ps at SS and -15.3 / +14.1
+ps of 277.4 ps at FF, in both modes, so the margin to the 30 ps limit is 15.4 ps at SS and 14.7
+ps at FF (T19: 10.7 and 13.5 ps). The top's own port registers spread over 28.7 ps at SS (442.3
+to 471.0 ps) and 19.7 ps at FF (262.1 to 281.8 ps), under half of the 60 ps window (T19: 32.9
+and 32.4 ps).
+
+==========  =====================  =====================
+instance    port registers, SS     port registers, FF
+==========  =====================  =====================
+top         454.2 (442.3 - 471.0)  270.8 (262.1 - 281.8)
+u_collect0  462.1                  284.5
+u_collect1  461.0                  283.4
+u_collect2  457.3                  288.5
+u_collect3  456.2                  287.3
+==========  =====================  =====================
+
+The partition-alone columns differ from S11's figures by up to 10.5 ps of setup (+133.1 against
++143.6 at SS) because the check extracted the partition itself: the build folder of T20 held
+a copy of S11's report, not its parasitics.

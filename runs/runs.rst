@@ -44,6 +44,8 @@ T19    amu          routed          b677952      +162.0    0       +8.1      non
 S12    amu          sign-off        ecfb17c      +167.8    0       +8.1      --        0      --
 S13    amu_collect  sign-off        dc8ac01      +143.6    0       +12.7     --        0      --
 S14    amu          sign-off        dc8ac01      +167.8    0       +8.1      --        0      --
+T20    amu          routed          1940348      +126.8    0       +8.2      none      0      --
+S15    amu          sign-off        1940348      +138.3    0       +8.2      --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -63,6 +65,9 @@ column is the sign-off slack check's hold at FF; their WNS is the flow's own fin
 ``top_clock.rst`` gives the sign-off setup.
 S13 and S14 ran in a fresh clone of dc8ac01 with a build folder of its own, rebuilt from
 scratch (``release.rst``); the GDS of both levels is byte for byte that of P4 and T19.
+T20 differs from T19 only by three M6 pairs across each row of partitions in the top's grid, and
+was built in a build folder of its own from 1940348; S15 judged it with the drop's pending row
+taken out, as committed after 1940348 (``top_signoff.rst``).
 
 Records
 -------
@@ -80,7 +85,9 @@ Records
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
   on T14 (S6; SIGNOFF OPEN, power and ir open on the command's error), and power and drop on
   T14 with the corrected limits, the cut run S8, whole run 7 on T15g (S10) and whole run 8 on
-  T19 (S12), both SIGNOFF OPEN with ir open on its tool row.
+  T19 (S12), both SIGNOFF OPEN with ir open on its tool row; the cause of the partitions' drop
+  in the command's solution, layout T20 with three M6 pairs across each row of partitions, and
+  whole run 9 on T20 (S15), SIGNOFF PASS.
 * ``release.rst``: the release run, ``make signoff`` from a fresh clone of dc8ac01: both levels
   rebuilt, S13 (partition, SIGNOFF PASS) and S14 (top, SIGNOFF OPEN on the drop's tool row),
   the project's own checks and the hand-off, 17 of 17 steps passed in 3 h 4 min.

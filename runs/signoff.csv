@@ -6,19 +6,19 @@ amu,bench_response_path_edges,3
 amu,bench_responses_per_kcycle,4000
 amu,bench_responses_spread_per_kcycle,3200
 amu,bench_writeback_latency_cycles,6
-amu,cell_area_um2,12214.4
+amu,cell_area_um2,12287.7
 amu,core_area_um2,172680
 amu,die_area_um2,176388
 amu,excepted_endpoints,628
 amu,exceptions,16
-amu,hold_slack_ns,0.00814
+amu,hold_slack_ns,0.008248
 amu,max_delays_ns,1.176
 amu,period_ns,1.176
-amu,power_mw,223.689
-amu,setup_slack_ns,0.167819
+amu,power_mw,223.967
+amu,setup_slack_ns,0.138343
 amu,synth_cells,47553
 amu,timed_endpoints,77718
-amu,wire_length_um,1.26994e+06
+amu,wire_length_um,1.27053e+06
 amu_collect,bench_hazard_latency_cycles,4
 amu_collect,bench_interleaved_responses_per_kcycle,506
 amu_collect,bench_member_requests_per_kcycle,1000

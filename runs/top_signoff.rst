@@ -364,3 +364,99 @@ row of dc8ac01 in place of that commit's empty pending list. The partition's run
 stopped 55 minutes in, with 14 groups passed, to leave the machine to the release run; the top's
 run on T14 was not started. No whole top run on T14 with the corrected limits is on record.
 
+
+Layout T20: the partitions' drop at its cause
+---------------------------------------------
+
+The drop's ``tool:`` row said that the command solved each partition as one node at its
+centre. The voltage and current files of S12 show more than that. The command's solver takes
+each of a partition's supply pins, the 33 M5 straps of each net, 143 um long and 0.12 um wide,
+and draws the partition's whole current (41.5 mW, 59 mA) from the midpoint of each strap,
+about 1.8 mA a strap. The instance node that the voltage file lists is the strap nearest the
+instance's centre. On T19 the nearest M6 straps cross the upper row's straps 3.39 um below and
+5.25 um above that midpoint (2.28 and 6.36 um on the lower row), so the current ran along the
+thin M5 strap to two V5 vias of two bar cuts each: on ``u_collect0`` 0.99 mA over 3.39 um of
+M5 (12.9 mV) and 0.80 mA through the via (4.7 mV), over an M6 node already 5 mV down. That is
+where the 24 mV came from, at the strap's midpoint in every one of the 33 columns alike, while
+the grid's own nodes stayed within 7 mV.
+
+In the layout, each partition draws its current all along its straps, through the M2 to M5
+vias of every row; with the kit's M5 resistance, a strap fed by the top's M6 every 8.64 um then
+drops about 0.5 mV between crossings (a calculation, not a run), and the layout's own solution,
+which spreads the current so, reads 1.53%. The command's figure is the sign-off figure, and the
+row named a fault of the command where the command's model is only coarser. Rather than leave
+the top open on it, T20 (commit 1940348) gives the grid its vias where the command draws the
+current: it adds three M6 pairs, VSS and VDD
+alternating at 0.384 um, across each row of partitions, centred on the midpoint of the
+partitions' M5 supply pins: each net has V5 vias 0.19, 0.58 and 0.96 um from that point, and
+each pair joins every M7 strap it crosses. The flow reads the rows from the placed
+partitions and the pin midpoint from the partition's abstract, so a moved partition keeps its
+band. Nothing else in the flow changed; the partition (P4) is the same.
+
+A first try put the three pairs into the partitions' own grid: the grid generator then gave
+that grid the M6 layer over the partitions and cut the top's regular M6 straps at their
+halos, so the partitions' straps met M6 only in the band (the regular M6 straps over a row kept
+9 of their 75 V5 vias). That build was not judged further; T20 adds the pairs to the core grid, and
+every regular M6 strap keeps its 75 vias.
+
+The extra straps take about 2 um of M6 tracks across each row; the top was placed and routed
+again from its floorplan, and the router finished with no violation. The flow's own figures
+moved as a new placement does: final setup +126.8 ps at SS (T19 +162.0), hold buffers 3,742
+after the tree, 1 before routing and 2,019 after global routing, 5,762 in all (T19 5,460, T14
+9,530).
+
+Layout T20, whole run 9 (S15)
+-----------------------------
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d) on T20 at commit 1940348 with
+the drop's pending row taken out (as committed after it), with the partition's run S11 on P4,
+and flat timing beside it from 20 minutes in for 25 minutes: 1 h 43 min, at most 49.4 GB in the
+command's process tree, resident and swapped (47.1 GB resident, 12 minutes in). Times in
+seconds from the start::
+
+    PASS  lock, size, structure, placement, design, equiv 6/6 (274), grid 7/7 (311),
+          lvs 7/7 (818), parasitics, electrical 13/13 (1062), slack 42/42, corners (1161),
+          crossings (1168), bench 16/16 (1321), power 4/4 (1377), coverage (1384),
+          ir 2/2 (1766), rtl (1871), macros 15/15 (1987), gatesim 24/24 (2387), exceptions,
+          clocks 16/16, constrained, sdc (2629), routing 6/6 (3151), mutants 2/2 (4828),
+          drc 3/3 (6139), levels, goals 5/5
+    N/A   antenna, frozen, rebuilt, faults, record
+    SIGNOFF PASS amu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==========  ==========  ==========  ==========================  ==========================
+slack                       SS          TT          FF          T19 (S12) SS / TT / FF      T14 (S6) SS / TT / FF
+==========================  ==========  ==========  ==========  ==========================  ==========================
+setup, func                 +138.3 ps   +283.4 ps   +359.9 ps   +167.8 / +300.9 / +367.5    +88.5 / +250.7 / +321.0
+hold, func                  +28.5 ps    +16.5 ps    +8.2 ps     +27.3 / +17.0 / +8.1        +31.2 / +17.1 / +7.4
+setup, shift                +488.6 ps   +703.1 ps   +823.5 ps   +568.4 / +753.4 / +856.1    +481.1 / +700.4 / +824.7
+hold, shift                 +28.5 ps    +16.5 ps    +8.2 ps     +27.3 / +17.0 / +8.1        +31.2 / +17.1 / +7.4
+==========================  ==========  ==========  ==========  ==========================  ==========================
+
+The drop passes: 1.47% on VDD (10.3 mV at ``u_collect0``'s node) and 1.40% on VSS (9.8 mV at
+``u_collect3``'s), against the top's 2.0%; the four partitions' nodes read 9.9 to 10.3 mV on
+VDD and 9.2 to 9.8 mV on VSS, and every standard-cell pin lies within 7.0 mV (1.00%) and 6.0
+mV (0.86%), read from the run's voltage files. With the partition's own 0.21% (S11), the levels
+add to 1.68% and 1.61%, within 3%. ``make check-ir`` on T20 gives 1.44% and 1.47% (T19 1.53%
+and 1.52%). ``signoff/pending`` is now empty for both levels.
+
+The worst setup path at SS is the input ``req_valid`` into ``u_ingress.flit[24]`` (+138.3 ps);
+the worst hold path at FF is the ring input ``ring_in_flit[10]`` into
+``u_ring.ring_out_flit[10]`` (+8.2 ps), and at SS a scan-in path inside the crossbar (+28.5
+ps). Clock latency 457.0 ps at SS (272.3 ps at FF), skew 35.3 ps, clock pin slew 32.8 ps
+(T19 456.0, 36.0, 29.5), port skew 13.8 ps at SS, 74,996 placed cells (T19 74,879), cell area
+12,287.7 um2, die 176,388.4 um2 (goal at most 176,400), 0 DRC violations in the 368 windows
+drawn, line and branch coverage 99.8% and 99.7%, mutants 96.7% and 95.0% (survivors 6 and 96,
+as in S12). Power at the typical corner is 224.0 mW, 199.8 mW of it in the partitions and
+memories and 5.0 mW in the top's clock.
+
+Against T19, every setup slack is lower (by 29.5 ps at SS in the functional mode, 79.8 ps in
+shift), hold is 1.2 ps better at SS, 0.5 ps worse at TT and 0.1 ps better at FF, and the
+layout takes 302 more hold buffers; the port registers across the hierarchy keep 15.4 ps (SS)
+and 14.7 ps (FF) to the 30 ps limit, against 10.7 and 13.5 ps, and the top's own port
+registers spread over 28.7 ps, against 32.9 (``flat_timing.rst``). T20 replaces T19 in the
+flow, because its whole run passes. Against T14, the layout that the closure issue compares
+with, T20 has fewer hold buffers (5,762 against 9,530), a larger port-register margin (15.4
+and 14.7 ps against 4.1) and better setup in the functional mode at every corner, but its
+hold is 2.7 ps lower at SS and 0.6 ps lower at TT, and its shift-mode setup 1.2 ps lower at
+FF: the condition that a new layout be nowhere worse than T14 is missed by those three
+figures, and that is listed.
