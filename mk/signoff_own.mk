@@ -66,8 +66,8 @@ check-bumps-fault:
 
 # STATIC DROP AT THE TOP
 # The layout's bump-fed solution of each supply net against the top's share of the limit, with each partition's
-# current spread over its supply straps. It stands in for the sign-off command's drop check at the top, which
-# reads the partitions at one instance node each (signoff/pending).
+# current spread over its supply straps. It is a second view beside the sign-off command's drop check, whose
+# solver draws each partition's current from the midpoint of each of its supply straps.
 .PHONY: check-ir check-ir-fault
 check-ir:
 	python3 scripts/check_ir --log $(BUILD)/amu/flow/logs/asap7/amu/base/6_report.log
