@@ -8,11 +8,11 @@ the chip around the block must provide and what it receives. The ports, flits an
 protocols are specified in Opotiki-AMU interface, and the floorplan and clocking in
 Opotiki-AMU plan.
 
-Release 1.0 is the hand-off that ``make signoff`` writes at commit dc8ac01 (sign-off runs S13
-and S14 on layouts P4 and T19, whose figures equal those of S11 and S12 quoted below). The
-partition is signed off; the top is not, since the sign-off command's static drop check stays
-open on a fault of the command, with the layout's own drop solution standing in (see Power and
-supply).
+Release 1.1 is the hand-off that ``make signoff`` writes at commit db24394 (sign-off runs S16
+and S17 on layouts P4 and T20, whose figures equal those of S11 and S15 quoted below). Both
+levels are signed off. It replaces release 1.0 (commit dc8ac01, layouts P4 and T19), whose top
+was not signed off; the two tops differ only in three M6 supply pairs across each row of
+partitions and in the placement and routing that followed from them.
 
 Clocks and resets
 -----------------
@@ -31,16 +31,16 @@ Clocks and resets
 - The ring controller and every unit on the ring share ``rst_ring_n``.
 
 The clocks enter at the top's north edge, ``clk_core`` at its centre. Their insertion in
-the routed layout (T19 with P4, flat timing of sign-off runs S11 and S12, the mean arrival
-at the port registers) is:
+the routed layout (T20 with P4, flat timing in release 1.1's run on sign-off runs S16 and S17,
+the mean arrival at the port registers) is:
 
 =========  ==========================  ==========  ==========
 clock      registers                   SS          FF
 =========  ==========================  ==========  ==========
-clk_core   top's port registers        452.7 ps    269.1 ps
-clk_core   partitions' port registers  454.4 to    286.5 to
-                                       465.4 ps    290.4 ps
-clk_ring   ring registers              100.9 ps    55.8 ps
+clk_core   top's port registers        454.2 ps    270.8 ps
+clk_core   partitions' port registers  456.0 to    284.2 to
+                                       461.9 ps    289.3 ps
+clk_ring   ring registers              107.2 ps    58.2 ps
 =========  ==========================  ==========  ==========
 
 The port budgets below count from these means, so a neighbor does not add the block's
@@ -95,17 +95,24 @@ Power and supply
 ----------------
 
 The block has one supply, VDD at 0.7 V, with VSS. Power at the typical corner with the
-testbench's workload activity is 41.5 mW for each partition (sign-off run S11) and 223.7 mW
-for the whole block, of which 199.7 mW lies in the four partitions and eight memories
-(sign-off run S12). The specification gives the drop 3% of the supply in all, of which
+testbench's workload activity is 41.5 mW for each partition (sign-off run S11) and 224.0 mW
+for the whole block, of which 199.8 mW lies in the four partitions and eight memories
+(sign-off run S15). The specification gives the drop 3% of the supply in all, of which
 1.0% is the partition's and 2.0% the top's.
 
 ============================================  ========  ========
-drop at the slow corner                       VDD       VSS
+drop                                          VDD       VSS
 ============================================  ========  ========
 partition, sign-off run S11                   0.21%     0.21%
-top, the layout's own solution (T19)          1.53%     1.52%
+top, sign-off run S15 (T20)                   1.47%     1.40%
+levels added                                  1.68%     1.61%
+top, the layout's own solution at the slow    1.44%     1.47%
+corner (T20)
 ============================================  ========  ========
+
+The sign-off figures are of the typical corner's supply with the bumps as ideal sources; the
+top's worst points are the partitions' supply straps at their midpoint, where the sign-off
+solver draws each partition's current and where three M6 pairs cross each row of partitions.
 
 The chip feeds the block from bumps on M9. One VDD and one VSS bump stand in every 40 um by
 40 um tile, VDD at the tile's centre and VSS at its corner, each on the nearest M9 strap of

@@ -1,6 +1,49 @@
 Hand-off listing
 ================
 
+Release 1.1 is the hand-off that ``make signoff`` wrote in its build folder in a fresh clone of
+db24394, after the whole runs S16 (partition, P4) and S17 (top, T20), both SIGNOFF PASS
+(``release.rst``). It holds 26 files and the manifest below; the path of the clone's build folder
+is shortened to ``build/``. Against release 1.0's listing (after S11 and S12, P4 and T19, at
+7f2db46), the partition's files have the same sizes, the pin orders of both levels are byte for
+byte the same, and the top's GDS, netlists, timing views, parasitics and constraints differ, as
+its layout does.
+
+::
+
+    # amu: sign-off run build/signoff/amu, SIGNOFF PASS
+    # amu_collect: sign-off run build/signoff/amu_collect, SIGNOFF PASS
+    # path, size in bytes, source
+    amu/amu.gds	219749486	routed layout build/amu/flow/results/asap7/amu/base/6_final.gds
+    amu/amu.lef	370561	views step build/amu/views/amu.lef
+    amu/amu.v	9909869	routed layout build/amu/flow/results/asap7/amu/base/6_final.v
+    amu/amu_fast.lib	5980226	views step build/amu/views/amu_fast.lib
+    amu/amu_fast.spef	147338732	build/signoff/amu/parasitics/FF.spef, sign-off run build/signoff/amu, SIGNOFF PASS
+    amu/amu_func.sdc	1001275	written by scripts/handoff/write_sdc.tcl from constraints/amu_func.sdc constraints/func_scan_off.sdc on build/amu/flow/results/asap7/amu/base/6_final.odb
+    amu/amu_pg.v	33520272	written by scripts/handoff/write_netlist.tcl from build/amu/flow/results/asap7/amu/base/6_final.odb
+    amu/amu_pin_order.txt	125457	written by scripts/pin_order.py from build/amu/flow/results/asap7/amu/base/6_final.def
+    amu/amu_shift.sdc	1002694	written by scripts/handoff/write_sdc.tcl from constraints/amu_shift.sdc on build/amu/flow/results/asap7/amu/base/6_final.odb
+    amu/amu_slow.lib	5915409	views step build/amu/views/amu_slow.lib
+    amu/amu_slow.spef	147338732	build/signoff/amu/parasitics/SS.spef, sign-off run build/signoff/amu, SIGNOFF PASS
+    amu/amu_typical.lib	5996954	views step build/amu/views/amu_typical.lib
+    amu/amu_typical.spef	147338732	build/signoff/amu/parasitics/TT.spef, sign-off run build/signoff/amu, SIGNOFF PASS
+    amu_collect/amu_collect.gds	74961710	routed layout build/amu_collect/flow/results/asap7/amu_collect/base/6_final.gds
+    amu_collect/amu_collect.lef	101173	views step build/amu_collect/views/amu_collect.lef
+    amu_collect/amu_collect.v	7399501	routed layout build/amu_collect/flow/results/asap7/amu_collect/base/6_final.v
+    amu_collect/amu_collect_fast.lib	1532524	views step build/amu_collect/views/amu_collect_fast.lib
+    amu_collect/amu_collect_fast.spef	99082961	build/signoff/amu_collect/parasitics/FF.spef, sign-off run build/signoff/amu_collect, SIGNOFF PASS
+    amu_collect/amu_collect_func.sdc	252282	written by scripts/handoff/write_sdc.tcl from constraints/amu_collect_func.sdc constraints/func_scan_off.sdc on build/amu_collect/flow/results/asap7/amu_collect/base/6_final.odb
+    amu_collect/amu_collect_pg.v	13694033	written by scripts/handoff/write_netlist.tcl from build/amu_collect/flow/results/asap7/amu_collect/base/6_final.odb
+    amu_collect/amu_collect_pin_order.txt	34511	written by scripts/pin_order.py from build/amu_collect/flow/results/asap7/amu_collect/base/6_final.def
+    amu_collect/amu_collect_shift.sdc	252311	written by scripts/handoff/write_sdc.tcl from constraints/amu_collect_shift.sdc on build/amu_collect/flow/results/asap7/amu_collect/base/6_final.odb
+    amu_collect/amu_collect_slow.lib	1531963	views step build/amu_collect/views/amu_collect_slow.lib
+    amu_collect/amu_collect_slow.spef	99082961	build/signoff/amu_collect/parasitics/SS.spef, sign-off run build/signoff/amu_collect, SIGNOFF PASS
+    amu_collect/amu_collect_typical.lib	1560036	views step build/amu_collect/views/amu_collect_typical.lib
+    amu_collect/amu_collect_typical.spef	99082961	build/signoff/amu_collect/parasitics/TT.spef, sign-off run build/signoff/amu_collect, SIGNOFF PASS
+
+Release 1.0 (after S11 and S12)
+-------------------------------
+
 ``make handoff THREADS=4`` at commit 7f2db46, after the whole runs S11 (partition, P4) and S12
 (top, T19), on the build folder that those runs judged. That folder had been built with the
 build variable set to its full path, so the target was given the same path, every layout step

@@ -200,3 +200,11 @@ The release run (``release.rst``: ``make signoff`` from a fresh clone of dc8ac01
 from scratch, with a GDS byte for byte S11's, and ran the partition's whole sign-off at four
 jobs in 35 minutes: SIGNOFF PASS, 29 groups passed, record 21 of 21, every figure equal to
 S11's.
+
+Release run S16
+---------------
+
+Release 1.1's run (``release.rst``: ``make signoff`` from a fresh clone of db24394) rebuilt P4
+from scratch, again with a GDS byte for byte S11's, and ran the partition's whole sign-off at
+four jobs in 32 minutes: SIGNOFF PASS, 29 groups passed, record 21 of 21, every figure equal to
+S11's.

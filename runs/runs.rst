@@ -46,6 +46,8 @@ S13    amu_collect  sign-off        dc8ac01      +143.6    0       +12.7     -- 
 S14    amu          sign-off        dc8ac01      +167.8    0       +8.1      --        0      --
 T20    amu          routed          1940348      +126.8    0       +8.2      none      0      --
 S15    amu          sign-off        1940348      +138.3    0       +8.2      --        0      --
+S16    amu_collect  sign-off        db24394      +143.6    0       +12.7     --        0      --
+S17    amu          sign-off        db24394      +138.3    0       +8.2      --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -68,6 +70,8 @@ scratch (``release.rst``); the GDS of both levels is byte for byte that of P4 an
 T20 differs from T19 only by three M6 pairs across each row of partitions in the top's grid, and
 was built in a build folder of its own from 1940348; S15 judged it with the drop's pending row
 taken out, as committed after 1940348 (``top_signoff.rst``).
+S16 and S17 ran in a fresh clone of db24394 with a build folder of its own, rebuilt from
+scratch (``release.rst``, release 1.1); the GDS of both levels is byte for byte that of P4 and T20.
 
 Records
 -------
@@ -88,11 +92,12 @@ Records
   T19 (S12), both SIGNOFF OPEN with ir open on its tool row; the cause of the partitions' drop
   in the command's solution, layout T20 with three M6 pairs across each row of partitions, and
   whole run 9 on T20 (S15), SIGNOFF PASS.
-* ``release.rst``: the release run, ``make signoff`` from a fresh clone of dc8ac01: both levels
-  rebuilt, S13 (partition, SIGNOFF PASS) and S14 (top, SIGNOFF OPEN on the drop's tool row),
-  the project's own checks and the hand-off, 17 of 17 steps passed in 3 h 4 min.
-* ``handoff.rst``: the files that ``make handoff`` wrote after S11 and S12, with their sizes and
-  sources.
+* ``release.rst``: the release runs, ``make signoff`` from a fresh clone: release 1.1 at
+  db24394 (S16 and S17, both SIGNOFF PASS, 17 of 17 steps in 3 h 0 min) and release 1.0 at
+  dc8ac01 (S13, SIGNOFF PASS, and S14, SIGNOFF OPEN on the drop's tool row, 17 of 17 steps in
+  3 h 4 min).
+* ``handoff.rst``: the files of release 1.1's hand-off, and those that ``make handoff`` wrote
+  after S11 and S12, with their sizes and sources.
 * ``flat_timing.rst``: timing and port-register clock arrival across the hierarchy.
 * ``mutants.rst``: the mutants that S5 and S6 left alive, the tests that now catch four of
   them, and why the other five are not caught.

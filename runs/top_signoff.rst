@@ -454,9 +454,18 @@ shift), hold is 1.2 ps better at SS, 0.5 ps worse at TT and 0.1 ps better at FF,
 layout takes 302 more hold buffers; the port registers across the hierarchy keep 15.4 ps (SS)
 and 14.7 ps (FF) to the 30 ps limit, against 10.7 and 13.5 ps, and the top's own port
 registers spread over 28.7 ps, against 32.9 (``flat_timing.rst``). T20 replaces T19 in the
-flow, because its whole run passes. Against T14, the layout that the closure issue compares
+flow, because its whole run passes. Against T14, the layout that closure compares
 with, T20 has fewer hold buffers (5,762 against 9,530), a larger port-register margin (15.4
 and 14.7 ps against 4.1) and better setup in the functional mode at every corner, but its
 hold is 2.7 ps lower at SS and 0.6 ps lower at TT, and its shift-mode setup 1.2 ps lower at
 FF: the condition that a new layout be nowhere worse than T14 is missed by those three
 figures, and that is listed.
+
+Release 1.1 run (S17)
+---------------------
+
+``make signoff`` from a fresh clone of db24394 (``release.rst``) ran the top's whole run at
+four jobs on T20 rebuilt from scratch, whose GDS is byte for byte S15's. SIGNOFF PASS, 30
+passed (levels and record among them), in 1 h 47 min; the record check passed 22 of 22, and
+every figure equals S15's. The process tree of the whole ``make signoff`` held at most 44.9 GB
+resident, 22 minutes into this run, with none of it swapped.
