@@ -44,28 +44,33 @@ module amu_complete
   localparam int INGRESS_SOURCE = 4;
   localparam int EXPAND_SOURCE = 5;
 
+  // COMPLETION CREDITS
+  // A credit counts from the cycle after its input register captures it, so the loop is n+3 edges.
+  localparam int CREDIT_WIDTH = $clog2(CREDIT_LIMIT + 1);
+
+  logic       credit_in;
+  logic [CREDIT_WIDTH-1:0] credit_count;
+  logic [CREDIT_WIDTH-1:0] credit_next;
+  logic       credit_held;
+
+  assign credit_held = credit_count != '0 || credit_in;
+
   // GRANT REGISTER
-  // Every ready is a flip-flop output chosen one cycle ahead, because the partitions' ready
-  // inputs have only half a cycle on this side.
+  // The source granted is chosen one cycle ahead into a flip-flop, and every ready is that grant
+  // gated only by the credit flip-flops, because the partitions' ready inputs have only half a
+  // cycle on this side.
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] take;
   logic               transfer;
 
   assign request = {expand_error_valid, ingress_error_valid, part_valid};
-  assign take = request & grant;
+  assign take = credit_held ? request & grant : '0;
   assign transfer = take != '0;
 
-  assign part_ready = grant[3:0];
-  assign ingress_error_ready = grant[INGRESS_SOURCE];
-  assign expand_error_ready = grant[EXPAND_SOURCE];
-
-  // COMPLETION CREDITS
-  localparam int CREDIT_WIDTH = $clog2(CREDIT_LIMIT + 1);
-
-  logic       credit_in;
-  logic [CREDIT_WIDTH-1:0] credit_count;
-  logic [CREDIT_WIDTH-1:0] credit_next;
+  assign part_ready = credit_held ? grant[3:0] : 4'b0000;
+  assign ingress_error_ready = credit_held && grant[INGRESS_SOURCE];
+  assign expand_error_ready = credit_held && grant[EXPAND_SOURCE];
 
   assign credit_next = credit_count + CREDIT_WIDTH'(credit_in) - CREDIT_WIDTH'(transfer);
 
@@ -81,10 +86,11 @@ module amu_complete
 
   // ROUND ROBIN
   // A source taken in this cycle is asked again only when nobody else waits, which keeps one
-  // busy partition at one completion per cycle without starving the others.
+  // busy partition at one completion per cycle without starving the others. The order moves on
+  // only with a transfer, so a grant held while credits are out stays with its source.
   logic [SOURCES-1:0] waiting;
   logic [SOURCES-1:0] candidates;
-  logic [SOURCES-1:0] after_last;  // sources above the last one granted
+  logic [SOURCES-1:0] after_last;  // sources above the last one taken
   logic [SOURCES-1:0] preferred;
   logic [SOURCES-1:0] ordered;
   logic [SOURCES-1:0] pick;
@@ -95,7 +101,7 @@ module amu_complete
   assign preferred = candidates & after_last;
   assign ordered = (preferred != '0) ? preferred : candidates;
   assign pick = ordered & ~(ordered - 1'b1);
-  assign grant_next = (credit_next != '0) ? pick : '0;
+  assign grant_next = pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,8 +109,8 @@ module amu_complete
       after_last <= '0;
     end else begin
       grant <= grant_next;
-      if (grant_next != '0) begin
-        after_last <= ~((grant_next << 1) - 1'b1);
+      if (transfer) begin
+        after_last <= ~((take << 1) - 1'b1);
       end
     end
   end

@@ -50,7 +50,7 @@ module amu_expand
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int OPERAND_DEPTH = 2;
+  localparam int OPERAND_DEPTH = 4;
 
   // ATOMIC QUEUE
   logic [9:0]  queue_tag [QUEUE_DEPTH];
@@ -94,15 +94,17 @@ module amu_expand
   end
 
   // OPERAND QUEUE
-  // Operands arrive in the order of their atomics, malformed ones already removed.
+  // Operands arrive in the order of their atomics, malformed ones already removed. An operand
+  // enters in the cycle after its header's lookup and leaves when its atomic loads, so four
+  // entries keep one atomic every two cycles.
   logic [255:0] operand_entry [OPERAND_DEPTH];
-  logic         operand_write_pointer;
-  logic         operand_read_pointer;
-  logic [1:0]   operand_count;
+  logic [1:0]   operand_write_pointer;
+  logic [1:0]   operand_read_pointer;
+  logic [2:0]   operand_count;
   logic         operand_push;
   logic         operand_pop;
 
-  assign operand_ready = operand_count != 2'(OPERAND_DEPTH);
+  assign operand_ready = operand_count != 3'(OPERAND_DEPTH);
   assign operand_push = operand_valid && operand_ready;
 
   always_ff @(posedge clk) begin
@@ -113,23 +115,28 @@ module amu_expand
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      operand_write_pointer <= 1'b0;
-      operand_read_pointer <= 1'b0;
+      operand_write_pointer <= '0;
+      operand_read_pointer <= '0;
       operand_count <= '0;
     end else begin
       if (operand_push) begin
-        operand_write_pointer <= !operand_write_pointer;
+        operand_write_pointer <= operand_write_pointer + 1'b1;
       end
       if (operand_pop) begin
-        operand_read_pointer <= !operand_read_pointer;
+        operand_read_pointer <= operand_read_pointer + 1'b1;
       end
-      operand_count <= operand_count + 2'(operand_push) - 2'(operand_pop);
+      operand_count <= operand_count + 3'(operand_push) - 3'(operand_pop);
     end
   end
 
   // ROW FETCH
-  // The next atomic's row is read while the current one sends its members.
+  // The next atomic's row is read while the current one sends its members. With no row held the
+  // queue's head is read; a held row that loads or drops in this cycle makes way for the entry
+  // behind the head, so a row is read every second cycle when atomics arrive at that rate.
   logic         fetch;
+  logic         fetch_head;
+  logic         fetch_behind;
+  logic [1:0]   fetch_pointer;
   logic         row_pending;
   logic         row_ready;
   logic [255:0] next_row;
@@ -142,7 +149,10 @@ module amu_expand
   logic         next_load;
   logic         next_drop;
 
-  assign fetch = rst_n && queue_count != '0 && !row_pending && !row_ready;
+  assign fetch_head = queue_count != '0 && !row_pending && !row_ready;
+  assign fetch_behind = row_ready && queue_pop && queue_count > 3'd1;
+  assign fetch = rst_n && (fetch_head || fetch_behind);
+  assign fetch_pointer = row_ready ? queue_read_pointer + 1'b1 : queue_read_pointer;
 
   for (genvar entry = 0; entry < MEMBERS; entry++) begin : g_members
     assign read_members[entry] = group_read_row[16 * entry + 15];
@@ -185,7 +195,7 @@ module amu_expand
   logic [63:0] group_read_data [4];
 
   assign table_grant = rst_n && table_request && !fetch && !table_pending && !table_done;
-  assign group_address = fetch ? queue_group[queue_read_pointer] : table_address[9:2];
+  assign group_address = fetch ? queue_group[fetch_pointer] : table_address[9:2];
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_group
     assign group_write[macro] = table_grant && table_write && table_address[1:0] == 2'(macro);
@@ -309,7 +319,8 @@ module amu_expand
   assign current_address_carry = current_address_high + 1'b1;
   assign member_low_sum = {1'b0, current_address_low} + {1'b0, member_offset};
   assign member_address = {member_low_sum[11] ? current_address_carry : current_address_high, member_low_sum[10:0]};
-  assign send = current_valid && credit_count != '0;
+  // A credit counts from the cycle after its input register captures it, so the loop is n+3 edges.
+  assign send = current_valid && (credit_count != '0 || credit_in);
 
   // NEXT ATOMIC
   logic free_slot;
