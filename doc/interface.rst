@@ -102,8 +102,9 @@ bits           field    meaning
 
 A header is malformed when its opcode is reserved, its group is 256 or above, or its
 address is not 32-byte aligned. A malformed atomic takes its operand flit too, is
-answered with an error completion, and never enters the hazard table. When a header has
-several faults the status is the first in the order opcode, group, address.
+answered with an error completion, and never enters the hazard table. The error completion
+may leave before the operand flit arrives. When a header has several faults the status is
+the first in the order opcode, group, address.
 
 Member request
 ~~~~~~~~~~~~~~
@@ -172,7 +173,9 @@ completion (``cpl_``)   block       any       returned by the neighbor, at most 
 ======================  ==========  ========  =============================================
 
 Initial credits. After its reset ends, a receiver waits ``LINK_START`` (16) cycles and
-then returns its initial credits one per cycle. A sender's credit count is zero after its
+then returns its initial credits one per cycle. The first initial credit is launched
+``LINK_START`` - 1 edges after the receiver's first active edge, and the first ingress
+credit ``QUIET_CYCLES`` - 1 edges after it. A sender's credit count is zero after its
 reset. Chip integration must release both ends of each link within ``RELEASE_SKEW``
 (8) cycles of each other, so no credit is returned to an end that is still in reset.
 The ingress link's initial credits wait longer: see "Core reset" below.
@@ -197,8 +200,9 @@ different lines are never serialized, except that a full set holds an atomic unt
 of the set's entries is freed. A set holds two atomics with ``TAGS_PER_BANK`` of 128 and
 four with 256.
 
-Atomics are decided in arrival order. An atomic is held, and every later atomic waits
-behind it, in three cases:
+Atomics are decided in arrival order. A malformed atomic is never held. Its error
+completion may leave before an earlier held atomic is decided. An atomic is held, and every
+later atomic waits behind it, in three cases:
 
 * It meets the same line in flight. It waits until that entry is freed by its completion.
 * Its set is full. It waits until an entry of the set is freed.
@@ -210,7 +214,8 @@ behind it, in three cases:
 
 The tag is the hazard entry: partition ``way ^ set[1:0]``, index ``set``. The free way is
 chosen whose partition comes next after the partition of the last allocation in the order
-0, 1, 2, 3. With ``TAGS_PER_BANK`` of 128 only ways 0 and 1 are allocated and the index is
+0, 1, 2, 3. After a core reset the last allocation counts as partition 3. With
+``TAGS_PER_BANK`` of 128 only ways 0 and 1 are allocated and the index is
 ``{1'b0, set[7:2], set[0]}``, so a set reaches only the two partitions
 ``{set[1], set[0] ^ way}``. Ways 2 and 3 are still read on every lookup but never hold an
 entry.
@@ -256,7 +261,8 @@ Responses are steered by tag to partition ``tag[9:8]``. A response whose generat
 differs from the block's current one is dropped and its credit returned, and it is
 counted in the stale register. So is a response to a tag that is not open.
 
-Each lane of 32 bits is combined by the lane code of the atomic's format:
+Lane i is bits 32i+31:32i of a value. Each lane of 32 bits is combined by the lane code of
+the atomic's format:
 
 ====  ===============  ========================================================
 code  lane type        compare
@@ -270,8 +276,10 @@ code  lane type        compare
 For min the smaller value is kept, for max the larger, and for first arrival every lane
 keeps the first response's value. Ties keep the accumulated value. The result is the
 combination of the members' fetched values in arrival order, starting from the first
-arrival. A single-bit error in the partition's data table is corrected; a double-bit
-error sets the atomic's poison bit, which the completion reports.
+arrival. Arrival order is the order in which responses enter the partition. The crossbar's
+matching orders responses from different links. A single-bit error in the partition's data
+table is corrected; a double-bit error sets the atomic's poison bit, which the completion
+reports.
 
 The completion leaves when the last member response has been combined. A completion
 accepted by the completion link frees the tag and its hazard entry in the same cycle.
@@ -302,14 +310,16 @@ bits           field    meaning
 * A response (done = 1) is forwarded unchanged.
 * A request with hop not zero is forwarded with hop decreased by one.
 * A request with hop zero is for this unit. If the unit already holds a command, the flit
-  is turned into a busy response in place. If the core is in reset (including the
-  ``QUIET_CYCLES`` window), it is turned into a core-in-reset response in place.
+  is turned into a busy response in place, also during a core reset. If the core is in
+  reset (including the ``QUIET_CYCLES`` window), it is turned into a core-in-reset response
+  in place.
   Otherwise it is taken off the ring (that slot leaves empty), executed in the core, and
   its response is put into the first empty slot that passes afterwards.
 * A response made in place keeps the request's hop, address and data, and changes only
   done and status. A response put into an empty slot carries hop 0, done 1, its status,
   the command's address, and as data the write data (commands 0 and 2), the word or
-  register read (commands 1 and 3), or zero for a bad address.
+  register read (commands 1 and 3), zero for a bad address, or the request's own data with
+  status 1.
 * The ring controller keeps at most one command per unit outstanding and leaves empty
   slots for responses.
 
@@ -319,9 +329,13 @@ cmd     address (bits 15:6)             action
 0       {group[7:0], word[1:0]}         write data[63:0] to group table word (entries
                                         4w to 4w+3 of the group, entry 4w+i at bits 16i+15:16i)
 1       {group[7:0], word[1:0]}         read that word into the response data
-2       format index in bits 2:0        write lane codes data[15:0], lane i at bits 2i+1:2i
+2       format index in bits 2:0,       write lane codes data[15:0], lane i at bits 2i+1:2i
+        bits 9:3 are ignored
 3       register address                read a register into the response data
 ======  ==============================  =====================================================
+
+A format must not be written while an atomic of that format is in flight, from its header
+to its completion.
 
 A group table access waits for a cycle in which the expander does not read the table. An
 atomic whose row is read before the write uses the old word, and one read after uses the
@@ -376,7 +390,8 @@ Ring reset alone (``rst_ring_n`` low)
   Clears the ring stage and this unit's held command, which is never executed later. A
   command that the core has already executed keeps its effect, and its answer is lost. The
   ring controller shares this reset and forgets its own outstanding commands. Core state,
-  tables and traffic are untouched.
+  tables and traffic are untouched. After a ring reset the controller's first flit must be
+  captured no earlier than the 7th ``clk_ring`` edge after ``rst_ring_n`` rises.
 
 Both resets together
   As both of the above. Also clears the generation bit to 0, so that simulation and
