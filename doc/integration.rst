@@ -124,7 +124,8 @@ Known limits
 
 - The response links' credits are shared by the four partitions (design review R17). In
   the spread traffic, where each link returns the four partitions' responses in turn, the
-  block absorbs 3200 responses per 1000 cycles against 4000 in a burst.
+  block absorbs 3200 responses per 1000 cycles against 4000 in a burst, counted at the
+  senders, from the first response sent to the last.
 - Every macro timing figure rests on the memories' typical view with a 10% derate, and is an
   estimate.
 

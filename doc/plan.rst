@@ -333,7 +333,8 @@ figure                             goal                 measured  traffic shape
                                                                   last response, 16 bursts
 ``responses_spread_per_kcycle``    none, measured       3200      the same four atomics, each link returning
                                                                   AAAABBBBCCCCDDDD (four members of each atomic in
-                                                                  turn), 6 bursts
+                                                                  turn), 6 bursts, counted at the senders, from the
+                                                                  first response sent to the last
 interleaved tags                   one per two cycles   not run   distinct tags in one partition that each need a
                                                                   read and a write
 =================================  ===================  ========  ==================================================

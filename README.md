@@ -57,7 +57,7 @@ target that no run has measured.
 | write-back latency | at most 7 cycles | 6 | bench `latency` at fc89ca9 |
 | member requests | at least 950 per 1000 cycles | 1000 | bench `workload` at fc89ca9 |
 | responses, burst | at least 3800 per 1000 cycles | 4000 | bench `burst` at fc89ca9 |
-| responses, spread traffic | reported (design review, R17) | 3200 | bench `burst` at fc89ca9 |
+| responses, spread traffic | reported (design review, R17) | 3200, counted at the senders, from the first response sent to the last | bench `burst` at fc89ca9 |
 | responses, interleaved tags | one per two cycles per partition | 506 per 1000 cycles | bench at fc89ca9 |
 | macro orientation | pins face the logic they serve | both levels pass (own check) | `make check-floorplan`, P4 and T20 |
 | withdrawn macro shape | referenced nowhere | no netlist instances it (`make check-withdrawn`) | 213ba22 |
