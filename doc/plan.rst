@@ -296,7 +296,9 @@ The top must meet the complement, register to partition pin within 706 ps less i
 for inputs and pin to register within 435 ps for outputs. ``rst_core_n`` is the top's
 synchronous reset from its second reset flip-flop and is timed as a registered input, so
 the partition's reset tree to its 13,208 flip-flops must fit in the 435 ps inside. A local
-retiming flip-flop would relieve it. Flat timing across the two levels is not yet checked.
+retiming flip-flop would relieve it. Flat timing across the two levels passes with +135.4 ps
+of setup at SS and +8.2 ps of hold at FF (``make flat-timing`` in release 1.1's run, on P4
+and T20).
 
 Latencies
 ~~~~~~~~~
@@ -335,13 +337,14 @@ figure                             goal                 measured  traffic shape
                                                                   AAAABBBBCCCCDDDD (four members of each atomic in
                                                                   turn), 6 bursts, counted at the senders, from the
                                                                   first response sent to the last
-interleaved tags                   one per two cycles   not run   distinct tags in one partition that each need a
-                                                                  read and a write
+interleaved tags                   one per two cycles   506       distinct tags in one partition that each need a
+                                                                  read and a write, slowest of the four partitions
 =================================  ===================  ========  ==================================================
 
-The measured figures come from the testbench's workload and burst runs at commit f0822f5.
-No run measures the interleaved rate. The backpressure run sends that traffic, but checks
-only that every response is absorbed.
+The measured figures come from the testbench's workload and burst runs at commit f0822f5,
+and the interleaved figure from the burst run at commit fc89ca9. There 32 tags of each
+partition take their responses in turn on the partition's own link, and every response
+reads and writes the data table.
 
 Member requests leave at one per cycle, so responses can exceed one per cycle only for as
 long as the members hold them back. The burst figure is therefore counted over the window
@@ -494,7 +497,7 @@ area of its scan twin, because scan flip-flops are swapped in after the floorpla
 plan estimate used 0.3645 um2 for a scan flip-flop (``SDFHx1``), 0.09 um2 for the mean of
 other cells, 702.24 um2 for a 256x64, 375.06 um2 for a 256x34 and 351.12 um2 for a 256x32.
 The outline below is derived from the synthesized netlists at commit 86e36e8 and is fixed
-at RTL freeze, which has not yet come.
+with the RTL, which is frozen at commit ``f0822f5``.
 
 =================================  ================  =========================  =====
 quantity                           plan estimate     measured or derived        run
@@ -709,8 +712,8 @@ nearest M9 strap of its net. At the plan estimate that is 7 x 11 sources for eac
 Measured figures
 ----------------
 
-Figures measured so far, with the run that made them. The P runs are listed in the runs
-table, and the bench runs are the testbench's runs at the commit given.
+Figures measured so far, with the run that made them. The P, S and T runs are listed in the
+runs table, and the bench runs are the testbench's runs at the commit given.
 
 ========================================  ==============================================  ====================
 figure                                    measured                                        run
@@ -729,6 +732,17 @@ hazard and write-back latency             4 and 6 cycles                        
 member requests per 1000 cycles           1000                                            bench workload, f0822f5
 responses per 1000 cycles, burst          4000                                            bench burst, f0822f5
 responses per 1000 cycles, spread         3200                                            bench burst, f0822f5
+responses per 1000 cycles, interleaved    506, slowest partition                          bench burst, fc89ca9
+clock at the top's registers              457.0 ps at SS, 272.3 ps at FF, skew 35.3 ps    S15
+clock skew, partition                     8.6 ps                                          S11
+clock pin slew at TT                      30.7 ps partition, 32.8 ps top                  S11, S15
+setup with real clocks (SS)               +143.6 ps partition, +138.3 ps top              S11, S15
+hold with real clocks                     partition +40.7 ps SS, +12.7 ps FF; top         S11, S15
+                                          +28.5 ps SS, +8.2 ps FF
+routing and DRC                           no overflow, 0 DRC violations at both levels    P4, T20, S11, S15
+antennas                                  sign-off's antenna group not applicable         S11, S15
+power at TT, bench activity               41.5 mW partition, 224.0 mW whole block         S11, S15
+static IR drop, VDD and VSS               partition 0.21% and 0.21%, top 1.47% and 1.40%  S11, S15
 ========================================  ==============================================  ====================
 
 Not yet measured:
@@ -736,11 +750,5 @@ Not yet measured:
 ========================================  ==================================================
 figure                                    source
 ========================================  ==================================================
-partition clock latency, clock slew       the clock tree runs and the partition's timing view
-setup and hold with real clocks, hold     the routed runs, at SS and FF
-at FF
-routing, DRC and antennas                 the routed runs
-power and IR drop                         the first routed run
 scan chain lengths                        the stitched netlists
-interleaved rate, one per two cycles      no bench run measures it yet
 ========================================  ==================================================
