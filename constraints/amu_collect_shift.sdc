@@ -7,11 +7,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk_core]
 }
 
-# SHIFT SETTING
-# Shift mode moves the chains: scan enable is high throughout.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode holds every clock gate open while the chains shift.
-set_case_analysis 1 [get_ports test_mode]
+# TEST SETTING
+# The shift mode is the scan test at 100 MHz: scan_en and test_mode are inputs from the tester, held to
+# the port budget below like every other port, so the scan enable tree to every scan flip-flop is timed.
+# The functional mode holds both at 0.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -34,7 +33,7 @@ set_load 4 [all_outputs]
 # Every port, scan chains included, is held to 40% of the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set inputs [get_ports {rst_core_n rsp_valid rsp_index[*] rsp_data[*] open_* cpl_ready cfg_valid cfg_index[*] cfg_data[*] scan_in[*]}]
+set inputs [get_ports {rst_core_n rsp_valid rsp_index[*] rsp_data[*] open_* cpl_ready cfg_valid cfg_index[*] cfg_data[*] scan_en test_mode scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

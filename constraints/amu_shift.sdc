@@ -8,11 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# SHIFT SETTING
-# Shift mode moves the chains: scan enable is high throughout.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode holds every clock gate open while the chains shift.
-set_case_analysis 1 [get_ports test_mode]
+# TEST SETTING
+# The shift mode is the scan test at 100 MHz: scan_en and test_mode are inputs from the tester, held to
+# the port budget below like every other port, so the scan enable tree to every scan flip-flop and the
+# test enables of the clock gates are timed. The functional mode holds both at 0.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -49,6 +48,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_flit[*
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_flit[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit[*]}]
 
+# Scan enable and test mode, 40% of the shift period. Both reach registers of the core clock; scan_en
+# reaches the scan flip-flops of the ring clock too, so it is also timed against that clock.
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
 # Scan chains, 40% of the shift period; chains 0 to 15 on the core clock, chain 16 on the ring clock
 set core_scan_in {}
 set core_scan_out {}
@@ -83,3 +89,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 1176
 # The clocks are asynchronous, so no hold relation exists between them. The synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# scan_en is timed against each clock by a delay of its own, so the core clock's delay does not apply to
+# the ring clock's registers, nor the ring clock's to the core clock's; the crossing bounds above are for
+# the synchronizers and held words, not for the tester's pin.
+set_false_path -from [get_clocks clk_core] -through [get_nets scan_en] -to [get_clocks clk_ring]
+set_false_path -from [get_clocks clk_ring] -through [get_nets scan_en] -to [get_clocks clk_core]

@@ -114,8 +114,9 @@ read_sdc $::env(FLOW_SDC)
 
 # SCAN ENABLE SETUP
 # The flow leaves scan_en and test_mode free in the functional constraints, so that shift paths get hold
-# repair. Sign-off holds both at 0 in the functional mode and times them in shift at 100 MHz, so their
-# setup at the core period is no requirement; left in, it rebuffered their fanout trees into long chains.
+# repair. Neither pin changes in functional use: the functional mode holds both at 0, and the shift mode's
+# constraints time both as inputs at 100 MHz with 40% of that period outside the block. Their setup at the
+# core period is therefore no requirement; left in, it rebuffered their fanout trees into long chains.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR AT BOTH CORNERS
