@@ -29,9 +29,12 @@ SIGNOFF_STEPS := \
   port-skew@amu \
   handoff@amu
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-level
 signoff-level:
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES_$(LEVEL))
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES_$(LEVEL)) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 signoff:
