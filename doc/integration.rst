@@ -149,15 +149,19 @@ east          ``rspK_valid``, ``rspK_flit``, ``rspK_credit``       470 ps       
 north         ``clk_core`` at the centre                         clock        chip
 north         ``ring_in_*``, ``ring_out_*``, ``clk_ring``,       40% of       ring
               ``rst_ring_n``                                     20 ns
-south         ``rst_core_n``, ``scan_en``,                       in shift     chip
-              ``test_mode``, ``scan_in``, ``scan_out``           only
+south         ``rst_core_n``, ``scan_en``,                       40% of       chip
+              ``test_mode``, ``scan_in``, ``scan_out``           10 ns,
+                                                                 shift only
 ============  =================================================  ===========  ==========
 
 A budget is the time that the neighbor may use outside the block, counted from the mean
 clock arrival at the block's port registers. It applies to every port of the link in both
 directions, credits included. In functional use ``scan_en`` and ``test_mode`` are low. In
 the shift mode both clocks run at 100 MHz, and the 17 scan chains run from ``scan_in`` to
-``scan_out``, chain 16 on ``clk_ring``.
+``scan_out``, chain 16 on ``clk_ring``. That mode also times ``scan_en`` and ``test_mode``
+as inputs with the budget of the south edge, ``scan_en`` against both clocks, so the scan
+enable tree to every scan flip-flop and the test enables of the clock gates are bounded at
+both levels.
 
 Pin order
 ---------

@@ -52,7 +52,7 @@ levels                     ``amu`` (top), ``amu_collect`` (partition)
 partition instances        ``u_collect0`` to ``u_collect3``, partition P owns tags 256P to 256P+127
 clocks                     ``clk_core`` (850 MHz), ``clk_ring`` (50 MHz, asynchronous)
 resets                     ``rst_core_n``, ``rst_ring_n``, active low
-modes                      ``func``, ``shift`` (both clocks 100 MHz, ``scan_en`` and ``test_mode`` high)
+modes                      ``func``, ``shift`` (both clocks 100 MHz, ``scan_en`` and ``test_mode`` timed inputs)
 sizing parameter           ``TAGS_PER_BANK`` = 128 (allowed 128 or 256, planned 256)
 =========================  ==========================================================
 
@@ -67,7 +67,7 @@ unit               work                                                        s
 =================  ==========================================================  ===========================
 ``amu_ingress``    input register, credit buffer, decode, field checks         8 flits of 256 bits
 ``amu_hazard``     four-way lookup, allocation by partition round robin        4 x 256x34, 1024 valid bits
-``amu_expand``     atomic queue, row read and prefetch, open, member requests  4 x 256x64, 4 atomics, 2 operands
+``amu_expand``     atomic queue, row read and prefetch, open, member requests  4 x 256x64, 4 atomics, 4 operands
 ``amu_xbar``       four link receivers with per-partition queues, matching     8 entries of 264 bits per link
 ``amu_complete``   round robin over six sources, output register, credits      one flit per source
 ``amu_ring``       ring stage and the ring half of the command handshake       one 80-bit stage, held command
@@ -109,10 +109,14 @@ A held atomic keeps taking the frees of its set, so its decision always uses the
 valid bits. The bound of 4 edges applies without contention, which excludes all three
 holds.
 
-The expander holds up to four allocated atomics and two operands. It reads all 16 entries
+The expander holds up to four allocated atomics and four operands. It reads all 16 entries
 of a group in one access (64 bits from each macro) into a row register, and reads the next
 atomic's row while the current one is still sending, so member requests leave with no gap
-inside or between atomics while member request credits last. Each member address is
+inside or between atomics while member request credits last. The row of the atomic behind
+the one loading is read in the same cycle, so an atomic can start every second cycle, the
+rate at which lookups run. An operand enters the queue in the cycle after its header's
+lookup and leaves when its atomic loads, about five cycles later, so four operands are
+needed at that rate. Each member address is
 address bits 47:5 plus the entry's offset, modulo 2^43. The member request header carries
 tag, generation bit, opcode, lane format index, port and that address, 63 bits in all, so
 that a member applies the same lane formats as the partitions. The open message leaves with the
