@@ -1890,3 +1890,156 @@
     wait_started();
     random_traffic(200);
   endtask
+
+  // LINKS
+  // Launch edges on the two links that the block sends on
+  longint request_edges[$];
+  longint completion_edges[$];
+
+  task automatic watch_links();
+    longint launch_edge;
+    longint received_before;
+    longint completed_before;
+    received_before = mreq_received;
+    completed_before = cpl_received;
+    forever begin
+      @(posedge clk_core);
+      launch_edge = amu_bench_pkg::edge_number - 1;
+      if (mreq_received > received_before) request_edges.push_back(launch_edge);
+      if (cpl_received > completed_before) completion_edges.push_back(launch_edge);
+      received_before = mreq_received;
+      completed_before = cpl_received;
+    end
+  endtask
+
+  // Shortest and longest step between launch edges
+  function automatic void launch_steps(longint edges[$], output longint shortest, output longint longest);
+    shortest = 1 << 30;
+    longest = 0;
+    for (int i = 1; i < edges.size(); i++) begin
+      if (edges[i] - edges[i - 1] < shortest) shortest = edges[i] - edges[i - 1];
+      if (edges[i] - edges[i - 1] > longest) longest = edges[i] - edges[i - 1];
+    end
+  endfunction
+
+  // A receiver with one credit that returns it at once (n = 0) must see every member request
+  // n + 3 = 3 edges after the one before. The bench's credit return delay is n + 1.
+  task automatic member_request_loop();
+    amu_model_pkg::atomic_c batch[$];
+    longint shortest;
+    longint longest;
+    mreq_return_min = 1;
+    mreq_return_max = 1;
+    delay_min = 2;
+    delay_max = 2;
+    request_edges.delete();
+    send_batch(1, GROUP_16, batch);
+    if (batch.size() != 1) return;
+    wait_core(2);
+    launch_steps(request_edges, shortest, longest);
+    $display("FIGURE mreq_credit_loop_edges %0d", longest);
+    if (request_edges.size() != 16) fail($sformatf("%0d member requests for one atomic of 16", request_edges.size()));
+    if (shortest != 3 || longest != 3) begin
+      fail($sformatf("member requests %0d to %0d edges apart on one credit with n = 0, not n + 3 = 3", shortest, longest));
+    end
+  endtask
+
+  // Five credits with n = 2 carry one member request per cycle, inside and between atomics
+  task automatic member_requests_back_to_back();
+    amu_model_pkg::atomic_c batch[$];
+    longint span;
+    mreq_return_min = 3;
+    mreq_return_max = 3;
+    mreq_initial = 5;
+    delay_max = 6;
+    wait_core(40);
+    request_edges.delete();
+    send_batch(6, GROUP_16, batch);
+    if (batch.size() != 6) return;
+    wait_core(2);
+    span = request_edges[$] - request_edges[0] + 1;
+    $display("FIGURE member_requests_back_to_back_cycles %0d", span);
+    if (request_edges.size() != 96 || span != 96) begin
+      fail($sformatf("%0d member requests of six 16-member atomics took %0d cycles on 5 credits with n = 2, not 96",
+                     request_edges.size(), span));
+    end
+  endtask
+
+  // Twelve completions, three in each partition, wait behind a completion link without
+  // credits. A partition lowers its ready once it holds two, so the last responses of its
+  // three atomics arrive back to back, all past the ready point before the first of them
+  // completes. One credit that the receiver returns at once (n = 0) must then carry a
+  // completion every 3 edges.
+  task automatic completion_loop();
+    amu_model_pkg::atomic_c batch[$];
+    pending_c taken [12][$];
+    logic [47:0] addresses[$];
+    bit set_used [256];
+    int per_partition [4];
+    longint base;
+    longint shortest;
+    longint longest;
+
+    // distinct sets, each reaching the partition that the rotation gives it
+    for (int i = 0; i < 12; i++) begin
+      logic [7:0] set;
+      int target;
+      target = (model.last_partition + 1 + i) % 4;
+      do begin
+        set = $urandom;
+        if (WAYS_USED == 2) set[1] = target[1];
+      end while (set_used[set]);
+      set_used[set] = 1;
+      addresses.push_back(address_in_set(set));
+    end
+    hold_responses = 1;
+    send_batch(12, GROUP_3, batch, addresses);
+    hold_responses = 0;
+    if (batch.size() != 12) return;
+    per_partition = '{default: 0};
+    foreach (batch[i]) begin
+      per_partition[batch[i].tag / 256]++;
+      take_held(batch[i], taken[i]);
+    end
+    foreach (per_partition[partition]) begin
+      if (per_partition[partition] != 3) fail($sformatf("completion backlog spread over the partitions as %p", per_partition));
+    end
+
+    base = amu_bench_pkg::edge_number + 2;
+    foreach (batch[i]) begin
+      for (int member = 0; member < 2; member++) release_one(taken[i][member], batch[i].tag / 256, base + 4 * i + member);
+    end
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(40);
+    base = amu_bench_pkg::edge_number + 2;
+    foreach (batch[i]) release_one(taken[i][2], batch[i].tag / 256, base);
+    while (link_backlog() != 0) @(posedge clk_core);
+    wait_core(40);
+    for (int link = 0; link < 4; link++) begin
+      if (rsp_credits[link] != RSP_CREDITS) fail($sformatf("response link %0d still holds responses behind the completion backlog", link));
+    end
+    if (cpl_received != 0) fail("completion sent before the completion link had a credit");
+
+    completion_edges.delete();
+    cpl_return_min = 1;
+    cpl_return_max = 1;
+    cpl_initial = 1;
+    wait_batch(batch);
+    wait_core(2);
+    launch_steps(completion_edges, shortest, longest);
+    $display("FIGURE completion_credit_loop_edges %0d", longest);
+    if (completion_edges.size() != 12) fail($sformatf("%0d completions left, not 12", completion_edges.size()));
+    if (shortest != 3 || longest != 3) begin
+      fail($sformatf("completions %0d to %0d edges apart on one credit with n = 0, not n + 3 = 3", shortest, longest));
+    end
+  endtask
+
+  task automatic run_links();
+    set_up_tables();
+    fork
+      watch_links();
+    join_none
+    completion_loop();
+    member_request_loop();
+    member_requests_back_to_back();
+  endtask
