@@ -1892,23 +1892,34 @@
   endtask
 
   // LINKS
-  // Launch edges on the two links that the block sends on
+  localparam int GROUP_2 = 149;
+
+  // Launch edges on the two links that the block sends on, and the idle member request
+  // edges at which the block could have used a credit. A credit driven after edge X is
+  // captured at X + 1 and can launch a request at X + 2.
   longint request_edges[$];
   longint completion_edges[$];
+  bit count_idle = 0;
+  int idle_with_credit = 0;
 
   task automatic watch_links();
     longint launch_edge;
     longint received_before;
     longint completed_before;
+    longint granted_before [2];
     received_before = mreq_received;
     completed_before = cpl_received;
+    granted_before = '{mreq_granted, mreq_granted};
     forever begin
       @(posedge clk_core);
       launch_edge = amu_bench_pkg::edge_number - 1;
       if (mreq_received > received_before) request_edges.push_back(launch_edge);
+      else if (count_idle && granted_before[1] > received_before) idle_with_credit++;
       if (cpl_received > completed_before) completion_edges.push_back(launch_edge);
       received_before = mreq_received;
       completed_before = cpl_received;
+      granted_before[1] = granted_before[0];
+      granted_before[0] = mreq_granted;
     end
   endtask
 
@@ -2034,6 +2045,70 @@
     end
   endtask
 
+  // Atomics of one group on sets taken in turn, with the ingress sender never short of a
+  // flit. Returns the flits that the sender passed in 2000 cycles after a warm-up, and the
+  // idle member request cycles in those with a credit at the block.
+  int next_set = 0;
+
+  task automatic small_group_traffic(int group, output longint flits, output int idle);
+    logic [15:0] context_id;
+    longint pushed;
+    longint first;
+    pushed = 0;
+    first = 0;
+    for (int cycle = 0; cycle < 2200; cycle++) begin
+      while (ingress_queue.size() < 8) begin
+        send_atomic(pick(0, 2), loaded_formats[pick(0, loaded_formats.size() - 1)], group, address_in_set(next_set[7:0]),
+                    context_id);
+        next_set++;
+        pushed += 2;
+      end
+      if (cycle == 200) begin
+        first = pushed - ingress_queue.size();
+        idle_with_credit = 0;
+        count_idle = 1;
+      end
+      @(posedge clk_core);
+    end
+    flits = pushed - ingress_queue.size() - first;
+    count_idle = 0;
+    idle = idle_with_credit;
+    drain();
+  endtask
+
+  // Lookups run every second cycle, so the ingress link carries at most one flit a cycle,
+  // and the queue-full hold stops only groups of more than two members at that rate. With
+  // one or two members an atomic therefore starts every 2 cycles, 1000 flits per 1000
+  // cycles. The rule is one for steady traffic, so half a percent is left for the ends of
+  // the window. Two-member atomics at that rate fill every member request cycle, since
+  // members leave with no gap between atomics while credits last.
+  task automatic small_groups();
+    longint flits [2];
+    int idle [2];
+    longint lowest;
+    mreq_initial = 8;
+    cpl_initial = 8;
+    cpl_return_min = 3;
+    cpl_return_max = 3;
+    delay_min = 2;
+    delay_max = 6;
+    set_group(GROUP_2, 2, 1);
+    preload_group(GROUP_2);
+    wait_core(40);
+    small_group_traffic(GROUP_1, flits[0], idle[0]);
+    small_group_traffic(GROUP_2, flits[1], idle[1]);
+    lowest = flits[0] < flits[1] ? flits[0] : flits[1];
+    $display("FIGURE small_group_ingress_flits_per_kcycle %0d", lowest / 2);
+    $display("FIGURE two_member_idle_request_cycles %0d", idle[1]);
+    for (int members = 1; members <= 2; members++) begin
+      if (flits[members - 1] < 1990) begin
+        fail($sformatf("ingress took %0d flits in 2000 cycles of %0d-member atomics, below 1990",
+                       flits[members - 1], members));
+      end
+    end
+    if (idle[1] != 0) fail($sformatf("%0d idle member request cycles with a credit held among 2-member atomics", idle[1]));
+  endtask
+
   task automatic run_links();
     set_up_tables();
     fork
@@ -2042,4 +2117,5 @@
     completion_loop();
     member_request_loop();
     member_requests_back_to_back();
+    small_groups();
   endtask
