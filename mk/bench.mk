@@ -11,7 +11,7 @@ BENCH_FILES = tb/amu_bench_pkg.sv tb/amu_model_pkg.sv \
               tb/amu_tb.sv
 BENCH_INCLUDES = tb/amu_tb_runs.svh tb/amu_tb_scenarios.svh
 
-# One entry per run. The sign-off configuration takes twelve runs at most and lists all but links.
+# one entry per run, as the sign-off configuration lists them
 BENCH_RUNS = test=workload \
              test=burst \
              test=latency \
@@ -23,8 +23,7 @@ BENCH_RUNS = test=workload \
              test=hazard \
              test=malformed \
              test=resets,seed=11,verilator+rand+reset+2 \
-             test=lanes \
-             test=links
+             test=lanes
 
 BENCH_PERIOD_NS = 1.176
 

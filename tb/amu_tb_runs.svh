@@ -393,10 +393,6 @@
       cpl_initial = 2;
       mreq_initial = 6;
     end
-    if (test == "links") begin
-      cpl_initial = 0;
-      mreq_initial = 1;
-    end
   endtask
 
   // RUN PROCESSES
@@ -408,7 +404,7 @@
   initial begin
     #0;
     if (!(test inside {"workload", "burst", "latency", "forwarding", "backpressure", "core_reset", "ring", "ecc",
-                       "hazard", "malformed", "resets", "lanes", "links", "xcheck"})) begin
+                       "hazard", "malformed", "resets", "lanes", "xcheck"})) begin
       fail($sformatf("unknown run %s", test));
       run_done = 1;
     end
@@ -455,6 +451,7 @@
     wait (run_started);
     if (test == "backpressure") begin
       run_backpressure();
+      run_links();
       run_done = 1;
     end
   end
@@ -512,14 +509,6 @@
     wait (run_started);
     if (test == "lanes") begin
       run_lanes();
-      run_done = 1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
-    if (test == "links") begin
-      run_links();
       run_done = 1;
     end
   end

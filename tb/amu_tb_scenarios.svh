@@ -2109,8 +2109,23 @@
     if (idle[1] != 0) fail($sformatf("%0d idle member request cycles with a credit held among 2-member atomics", idle[1]));
   endtask
 
+  // The links cases follow the backpressure run on its tables, which a core reset keeps. The
+  // reset restarts every link from zero, so the neighbors then give the cases' initial
+  // credits: none on the completion link and one on the member request link.
   task automatic run_links();
-    set_up_tables();
+    // counters, before the reset clears them
+    drain();
+    check_link_credits();
+    check_counters();
+
+    // full-rate neighbors, new initial credits
+    ingress_percent = 100;
+    rsp_percent = 100;
+    cpl_initial = 0;
+    mreq_initial = 1;
+    core_reset(80.0, 0);
+    wait_started();
+
     fork
       watch_links();
     join_none
