@@ -89,8 +89,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 1176
 # The clocks are asynchronous, so no hold relation exists between them. The synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# scan_en is timed against each clock by a delay of its own, so the core clock's delay does not apply to
-# the ring clock's registers, nor the ring clock's to the core clock's; the crossing bounds above are for
-# the synchronizers and held words, not for the tester's pin.
-set_false_path -from [get_clocks clk_core] -through [get_nets scan_en] -to [get_clocks clk_ring]
-set_false_path -from [get_clocks clk_ring] -through [get_nets scan_en] -to [get_clocks clk_core]
+# scan_en is timed against the ring clock by its ring-clock delay, so its core-clock delay is no
+# requirement at the ring clock's registers. The crossing bound above is for synchronizers and held words.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+# scan_en is timed against the core clock by its core-clock delay, so its ring-clock delay is no
+# requirement at the core clock's registers and the partitions.
+set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
