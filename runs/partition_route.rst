@@ -208,3 +208,35 @@ Release 1.1's run (``release.rst``: ``make signoff`` from a fresh clone of db243
 from scratch, again with a GDS byte for byte S11's, and ran the partition's whole sign-off at
 four jobs in 32 minutes: SIGNOFF PASS, 29 groups passed, record 21 of 21, every figure equal to
 S11's.
+
+Run S18: shift mode with timed scan enable
+------------------------------------------
+
+The shift constraints used to hold ``scan_en`` and ``test_mode`` at 1 by case analysis, and
+the functional mode holds them at 0, so neither pin was timed in any mode and the scan
+enable tree had no bound. From commit 9e7a76b the shift mode times both pins as inputs with
+40% of the 10 ns shift period outside the block, like every other shift port. The partition
+has no clock gate, so ``test_mode`` still reaches nothing.
+
+``signoff run signoff/amu_collect.toml -j 4 --record`` ran whole on P4 (rebuilt from the
+committed scripts, GDS byte for byte the earlier P4) at commit 9e7a76b in 43 minutes, with
+the process tree at most 17.8 GB. Verdict: SIGNOFF PASS, 28 groups, both goals included.
+Its testbench runs were the twelve of that commit, before the link checks joined the
+backpressure run; the release run below repeats the partition with them.
+
+================================  ======================  ======================
+figure                            S11                     S18
+================================  ======================  ======================
+setup, shift, SS / TT / FF (ps)   +5,563 / +5,678 /       +5,076.3 / +5,379.7 /
+                                  +5,731                  +5,545.6
+worst shift setup path            a port register         ``scan_en`` to a scan
+                                                          flip-flop's SE pin
+timed endpoints                   54,088                  67,296
+power at TT (mW)                  41.51                   41.42
+================================  ======================  ======================
+
+Every functional slack, the hold in both modes, skew, slew, drop and the mutant count are
+equal to S11's. Power moves by 0.1 mW because the testbench activity comes from the top's
+changed expander and completion arbiter. In the routed layout the scan enable reaches the
+last scan flip-flop through ten buffers and inverters in 813 ps, and its hold at the SE pins
+has at least 182 ps to spare.

@@ -30,11 +30,11 @@ amu_collect,cell_area_um2,8791.39
 amu_collect,core_area_um2,20377.3
 amu_collect,die_area_um2,20686.8
 amu_collect,excepted_endpoints,0
-amu_collect,exceptions,4
+amu_collect,exceptions,2
 amu_collect,hold_slack_ns,0.012741
 amu_collect,period_ns,1.176
-amu_collect,power_mw,41.5109
+amu_collect,power_mw,41.4249
 amu_collect,setup_slack_ns,0.143578
 amu_collect,synth_cells,48638
-amu_collect,timed_endpoints,54088
+amu_collect,timed_endpoints,67296
 amu_collect,wire_length_um,367723
