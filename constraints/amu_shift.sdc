@@ -48,12 +48,9 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_flit[*
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_flit[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_flit[*]}]
 
-# Scan enable and test mode, 40% of the shift period. Both reach registers of the core clock; scan_en
-# reaches the scan flip-flops of the ring clock too, so it is also timed against that clock.
+# Scan enable and test mode, 40% of the shift period, from the tester with the core clock
 set_input_delay {*}$core_outside -max 4000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # Scan chains, 40% of the shift period; chains 0 to 15 on the core clock, chain 16 on the ring clock
 set core_scan_in {}
@@ -89,9 +86,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 1176
 # The clocks are asynchronous, so no hold relation exists between them. The synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# scan_en is timed against the ring clock by its ring-clock delay, so its core-clock delay is no
-# requirement at the ring clock's registers. The crossing bound above is for synchronizers and held words.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
-# scan_en is timed against the core clock by its core-clock delay, so its ring-clock delay is no
-# requirement at the core clock's registers and the partitions.
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en also reaches the ring clock's scan flip-flops. There the crossing bound gives way to the shift
+# period, so the pin keeps its 40% budget at both clocks' registers.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring] 10000
