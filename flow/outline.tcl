@@ -36,25 +36,31 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $::env(OUTLINE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}]
+# The outline is fixed with the RTL freeze (OUTLINE_CORE_UM). Without it the core is derived from the
+# synthesized netlist at the outline's utilization and aspect, as the frozen outline was.
+if {[info exists ::env(OUTLINE_CORE_UM)]} {
+  lassign $::env(OUTLINE_CORE_UM) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(OUTLINE_UTILIZATION)}]
+  set core_width [expr {sqrt($core_area / $::env(OUTLINE_ASPECT))}]
 
-# The top needs room for the partitions in two columns with a channel between them
-if {[info exists ::env(PARTITION_CHANNEL)]} {
-  set partition_width 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "amu_collect"} {
-      set partition_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  # The top needs room for the partitions in two columns with a channel between them
+  if {[info exists ::env(PARTITION_CHANNEL)]} {
+    set partition_width 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "amu_collect"} {
+        set partition_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+      }
+    }
+    set least_width [expr {2 * $partition_width + $::env(PARTITION_CHANNEL) + 2 * $::env(PARTITION_SIDE_GAP)}]
+    if {$core_width < $least_width} {
+      set core_width $least_width
     }
   }
-  set least_width [expr {2 * $partition_width + $::env(PARTITION_CHANNEL) + 2 * $::env(PARTITION_SIDE_GAP)}]
-  if {$core_width < $least_width} {
-    set core_width $least_width
-  }
-}
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
 
 # DIE
 set margin $::env(OUTLINE_MARGIN)

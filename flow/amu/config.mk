@@ -18,6 +18,8 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_FILES) $(PARTITION_VIEWS)/amu_collect_slow.
 # Taller than wide, and at least two partitions and their channel wide
 export OUTLINE_ASPECT = 1.6
 export OUTLINE_MARGIN = 2.16
+# Core fixed at RTL freeze (commit f0822f5), from the netlist of that commit
+export OUTLINE_CORE_UM = 328.482 525.690
 export PARTITION_CHANNEL = 8.64
 export PARTITION_SIDE_GAP = 5.4
 export MIN_ROUTING_LAYER = M2

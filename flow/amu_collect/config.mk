@@ -11,6 +11,8 @@ include $(PROJECT_FLOW)/common.mk
 # FLOORPLAN
 export OUTLINE_ASPECT = 1.0
 export OUTLINE_MARGIN = 0.54
+# Core fixed at RTL freeze (commit f0822f5), from the netlist of that commit
+export OUTLINE_CORE_UM = 142.668 142.830
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
