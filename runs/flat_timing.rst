@@ -225,3 +225,51 @@ u_collect3  456.2                  287.3
 The partition-alone columns differ from S11's figures by up to 10.5 ps of setup (+133.1 against
 +143.6 at SS) because the check extracted the partition itself: the build folder of T20 held
 a copy of S11's report, not its parasitics.
+
+Eighth run: layouts P4 and T21
+------------------------------
+
+``make flat-timing`` and ``make port-skew`` at commit 7370242 on P4 (netlist and parasitics
+extracted by the check from the routed partition) and on T21 (from the top's whole run S20,
+read while that run went on, once its parasitics were written). Flat timing took 28 minutes
+at four threads beside S20; the port check reused its sessions.
+
+==================  ==========  ======================  =========  ======================
+mode, corner        flat setup  partition / top setup   flat hold  partition / top hold
+==================  ==========  ======================  =========  ======================
+func SS             +133.0      +133.1 / +141.1         +26.6      +40.8 / +26.6
+func FF             +338.1      +300.3 / +349.1         +10.2      +13.7 / +10.2
+shift SS            +791.9      +5060.2 / +791.9        +26.6      +40.8 / +26.6
+shift FF            +948.3      +5540.3 / +948.3        +10.2      +13.7 / +10.2
+==================  ==========  ======================  =========  ======================
+
+Both checks pass. The worst setup path across a partition boundary in the functional mode
+runs from ``u_collect3``'s completion valid into the top's completion register (+160.1 ps at
+SS), and the worst hold path from the top's crossbar into a partition's response register
+(+53.6 ps at FF). In the shift mode ``scan_en`` now reaches every scan flip-flop of both
+levels as a timed input: flat, its worst path runs from the top's pin to a scan flip-flop in
+``u_collect2`` with +4,064.3 ps at SS and +5,055.4 ps at FF against the 40% budget.
+
+In the functional mode the flat port group (5,833 registers) lies within -11.4 / +12.4 ps of
+its mean of 445.1 ps at SS and -14.9 / +14.7 ps of 271.0 ps at FF, 17.6 and 15.0 ps from the
+30 ps limit (T20: 15.4 and 14.7 ps). The top's own port registers spread over 23.8 ps at SS
+(433.7 to 457.5 ps) and 21.6 ps at FF (256.1 to 277.7 ps). Because ``scan_en`` is now a timed
+input of the shift mode, every register of both levels is a port register there: the shift
+mode's group holds all 71,275 registers and lies within -12.8 / +19.9 ps of its mean of 446.5
+ps at SS and -20.0 / +9.7 ps of 276.1 ps at FF, so the margin to the limit is 10.1 ps at SS
+and 9.9 ps at FF. That group is the whole clock tree's spread, with the top's latest
+registers at 466.4 ps (SS) and its earliest at 256.1 ps (FF); the 10 ps aim is missed by
+0.1 ps at FF in the shift mode.
+
+==========  =====================  =====================
+instance    port registers, SS     port registers, FF
+==========  =====================  =====================
+top         444.0 (433.7 - 457.5)  264.6 (256.1 - 277.7)
+u_collect0  447.7                  277.4
+u_collect1  446.1                  275.9
+u_collect2  446.9                  282.7
+u_collect3  445.3                  281.1
+==========  =====================  =====================
+
+The port register figures are of the functional mode. The partition-alone columns are the
+check's own extraction of P4, as in the seventh run.

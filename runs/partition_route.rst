@@ -222,7 +222,7 @@ has no clock gate, so ``test_mode`` still reaches nothing.
 committed scripts, GDS byte for byte the earlier P4) at commit 9e7a76b in 43 minutes, with
 the process tree at most 17.8 GB. Verdict: SIGNOFF PASS, 28 groups, both goals included.
 Its testbench runs were the twelve of that commit, before the link checks joined the
-backpressure run; the release run below repeats the partition with them.
+backpressure run; S19 below repeats the partition with them.
 
 ================================  ======================  ======================
 figure                            S11                     S18
@@ -240,3 +240,17 @@ equal to S11's. Power moves by 0.1 mW because the testbench activity comes from 
 changed expander and completion arbiter. In the routed layout the scan enable reaches the
 last scan flip-flop through ten buffers and inverters in 813 ps, and its hold at the SE pins
 has at least 182 ps to spare.
+
+Run S19: the clean run of 60d56a9
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 60d56a9, with an empty
+build folder and an empty HOME (``release.rst``), rebuilt P4 with a GDS byte for byte S11's
+and ran the partition's whole sign-off at four jobs in 43 minutes, with the testbench's link
+checks in its backpressure run: SIGNOFF PASS, 28 groups, the process tree at most 18.0 GB.
+Every figure equals S18's, and the record gains the five figures of the link checks
+(completion and member request credit loops of 3 edges, 96 member requests in 96 cycles,
+1000 ingress flits per 1000 cycles with one- and two-member groups, and no idle member
+request cycle between two-member atomics). The commits after 60d56a9 change the top's
+constraints and the outline step, whose fixed partition core rebuilds the same GDS, so S19
+judges the partition of the final commit.

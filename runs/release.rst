@@ -1,6 +1,27 @@
 Release runs
 ============
 
+Clean run of 60d56a9, stopped after the partition
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 60d56a9, with an empty
+build folder and an empty HOME, started 08:49 UTC on 2026-12-26. It rebuilt both levels to
+GDS in 7 minutes and ran the partition's whole sign-off, S19, which ended in SIGNOFF PASS
+after 43 minutes (``partition_route.rst``). The run was then stopped before the top's
+sign-off, at 09:40, for two faults of that commit found beside it:
+
+- A quick sign-off check of the top's constraints (``--only sdc,exceptions,constrained,clocks``
+  on T21 in the main build) failed. The shift mode's second input delay of ``scan_en``, on
+  the ring clock, and its two false paths left crossings without a bound, and the audit
+  found that the two false paths matched no path. Commit 6695992 mends the constraints.
+- The floorplan step derived the top's outline from each new netlist, and the expander's
+  added operand entries had grown the die to 333.4 x 530.8 um (176,973 um2, over the
+  specification's 176,400). Commit 7370242 fixes each level's core at its RTL freeze size.
+
+No clean ``make signoff`` of the final commit is on record. The top of the final commit,
+T21, is judged by its whole run S20 in the main build (``top_signoff.rst``), and the
+partition by S19, whose GDS the final commit rebuilds byte for byte.
+
 Release 1.1, commit db24394
 ---------------------------
 

@@ -48,6 +48,10 @@ T20    amu          routed          1940348      +126.8    0       +8.2      non
 S15    amu          sign-off        1940348      +138.3    0       +8.2      --        0      --
 S16    amu_collect  sign-off        db24394      +143.6    0       +12.7     --        0      --
 S17    amu          sign-off        db24394      +138.3    0       +8.2      --        0      --
+S18    amu_collect  sign-off        9e7a76b      +143.6    0       +12.7     --        0      --
+S19    amu_collect  sign-off        60d56a9      +143.6    0       +12.7     --        0      --
+T21    amu          routed          7370242      +143.8    0       +10.2     none      0      --
+S20    amu          sign-off        7370242      +144.4    0       +10.2     --        0      --
 =====  ===========  ==============  ===========  ========  ======  ========  ========  =====  =========
 
 Routed rows give the flow's own final figures (area is the movable cell area); S2 gives the
@@ -72,6 +76,10 @@ was built in a build folder of its own from 1940348; S15 judged it with the drop
 taken out, as committed after 1940348 (``top_signoff.rst``).
 S16 and S17 ran in a fresh clone of db24394 with a build folder of its own, rebuilt from
 scratch (``release.rst``, release 1.1); the GDS of both levels is byte for byte that of P4 and T20.
+S18 judged P4 with the shift mode's timed scan enable. S19 ran in a fresh clone of 60d56a9
+with a build folder of its own (``release.rst``); that run was stopped after it. T21 is the top
+with the mended expander and completion arbiter, on the outline fixed at RTL freeze, and was
+built in the main build folder from 7370242, where S20 judged it.
 
 Records
 -------
@@ -83,7 +91,8 @@ Records
 * ``partition_placement.rst``: P06.
 * ``partition_route.rst``: P1 to P4 and the partition's sign-off runs 1 to 7 (S2, S3, S5, S7,
   S9 and S11 in the table); S3, S5, S7, S9 and S11 are SIGNOFF PASS, S5 and later on the GDS streamed
-  without dates (S9 on P3 rebuilt after the build folder was cleared, S11 on P4).
+  without dates (S9 on P3 rebuilt after the build folder was cleared, S11 on P4), the release
+  runs S13 and S16, and S18 and S19 on P4 with the shift mode's timed scan enable.
 * ``top_route.rst``: T1 to T14, the top's clock trunk, taps, scan order and routing.
 * ``top_signoff.rst``: the top's sign-off runs: attempts on T9 and T11 that did not finish,
   whole run 4 on T12 (S4 in the table; SIGNOFF FAIL on power, ir and levels) and whole run 5
@@ -91,8 +100,9 @@ Records
   T14 with the corrected limits, the cut run S8, whole run 7 on T15g (S10) and whole run 8 on
   T19 (S12), both SIGNOFF OPEN with ir open on its tool row; the cause of the partitions' drop
   in the command's solution, layout T20 with three M6 pairs across each row of partitions, and
-  whole run 9 on T20 (S15), SIGNOFF PASS.
-* ``release.rst``: the release runs, ``make signoff`` from a fresh clone: release 1.1 at
+  whole run 9 on T20 (S15), SIGNOFF PASS, and layout T21 with its whole run S20.
+* ``release.rst``: the clean run of 60d56a9 (S19), stopped after the partition, and the
+  release runs, ``make signoff`` from a fresh clone: release 1.1 at
   db24394 (S16 and S17, both SIGNOFF PASS, 17 of 17 steps in 3 h 0 min) and release 1.0 at
   dc8ac01 (S13, SIGNOFF PASS, and S14, SIGNOFF OPEN on the drop's tool row, 17 of 17 steps in
   3 h 4 min).

@@ -469,3 +469,72 @@ four jobs on T20 rebuilt from scratch, whose GDS is byte for byte S15's. SIGNOFF
 passed (levels and record among them), in 1 h 47 min; the record check passed 22 of 22, and
 every figure equals S15's. The process tree of the whole ``make signoff`` held at most 44.9 GB
 resident, 22 minutes into this run, with none of it swapped.
+
+Layout T21 and whole run S20
+----------------------------
+
+T21 is the top with the expander and completion arbiter of commit ec47fd6 (member request
+and completion credit loops of n+3 edges, the next row read in the cycle that loads the
+current atomic, four operand entries), the shift constraints that time ``scan_en`` and
+``test_mode`` (6695992) and the outline fixed at RTL freeze (7370242), built in the main build
+folder with the flow of T20 on P4. Synthesis gives 49,256 cells and 18,686 flip-flops (T20's
+netlist 47,553 cells). A first build at ec47fd6 took its outline from the new netlist, as the
+floorplan step then did, and grew the die to 333.4 x 530.8 um; that layout was not judged.
+
+``signoff run signoff/amu.toml -j 4 --record`` (signoff 1.6d) on T21 at commit 7370242,
+with the partition's run S19 on P4: 2 h 11 min, at most 55.1 GB in the command's process tree,
+resident and swapped (47.2 GB resident, 12 minutes in), with flat timing and the scan-shift
+simulations beside it for part of the run. Times in seconds from the start::
+
+    PASS  lock, size, structure, design, placement (72), crossings 7/7 (444), grid 7/7 (581),
+          equiv 6/6 (707), lvs 7/7 (970), coverage (1748), parasitics, electrical 13/13,
+          slack 42/42, corners (1884), bench 16/16 (2006), macros 15/15 (2012), rtl 7/7 (2098),
+          power 4/4 (2264), ir 2/2 (2964), gatesim 24/24 (3251), exceptions, clocks 16/16,
+          constrained 19/19, sdc 21/21 (4339), routing 6/6 (5155), mutants 2/2 (6769),
+          drc 3/3 (7760), levels, goals 5/5
+    N/A   antenna, frozen, rebuilt, faults, record
+    SIGNOFF PASS amu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ==========  ==========  ==========  ==========================  ==========================
+slack                       SS          TT          FF          T20 (S15) SS / TT / FF      T14 (S6) SS / TT / FF
+==========================  ==========  ==========  ==========  ==========================  ==========================
+setup, func                 +144.4 ps   +282.0 ps   +347.9 ps   +138.3 / +283.4 / +359.9    +88.5 / +250.7 / +321.0
+hold, func                  +26.6 ps    +17.0 ps    +10.2 ps    +28.5 / +16.5 / +8.2        +31.2 / +17.1 / +7.4
+setup, shift                +887.3 ps   +987.6 ps   +1,040.4    +488.6 / +703.1 / +823.5    +481.1 / +700.4 / +824.7
+hold, shift                 +26.6 ps    +17.0 ps    +10.2 ps    +28.5 / +16.5 / +8.2        +31.2 / +17.1 / +7.4
+==========================  ==========  ==========  ==========  ==========================  ==========================
+
+The worst setup path at SS is again the input ``req_valid`` into the ingress flit register
+(+144.4 ps); the worst hold path at SS and TT runs inside the crossbar from a link buffer's
+read pointer to the read select's scan input (+26.6 ps), and at FF from the ring input
+``ring_in_flit[3]`` to ``u_ring.ring_out_flit[3]`` (+10.2 ps). The shift mode's worst setup is
+now a ring-to-core held word (+887.3 ps at SS), since the constraints of T20's runs left the
+shift mode's scan-enable paths untimed and its worst path sat elsewhere; ``scan_en`` itself
+keeps more than 4 ns at every register and partition pin (``flat_timing.rst``). The exceptions
+audit, the constrained-endpoint check and the crossing bounds pass with the shift mode's
+``scan_en`` bound of 10000 ps to the ring clock's scan flip-flops; the top now has 15
+exceptions (T20 16).
+
+Clock latency 446.3 ps at SS (266.4 ps at FF), skew 32.7 ps, clock pin slew 37.9 ps (T20
+457.0, 35.3, 32.8), port skew 12.6 ps at SS in the functional mode and 20.1 ps in the shift
+mode, where every register is a port register. 76,843 placed cells (T20 74,996), cell area
+12,648.9 um2, die 176,388.4 um2 (goal at most 176,400), 5,417 hold buffers (3,915 after the
+tree, 1,502 after global route; T20 5,762), 0 DRC violations in the 368 windows drawn, 0
+router violations. Line and branch coverage 99.8% and 99.7%, mutants 96.7% (29 of 30, 2 more
+proved equivalent) and 95.0% (19 of 20, 4 more proved equivalent). Power at the typical
+corner is 223.8 mW, 199.4 mW of it in the partitions and memories and 5.2 mW in the top's
+clock.
+
+The drop passes: 1.47% on VDD (10.3 mV at ``u_collect2``'s node) and 1.40% on VSS (9.8 mV at
+``u_collect3``'s), against the top's 2.0%; with the partition's own 0.21% (S19) the levels add
+to 1.68% and 1.60%, within 3%. ``make check-ir`` on T21 gives 1.32% and 1.33%.
+
+All twelve testbench runs pass, the backpressure run with the link checks; the recorded
+figures add the two credit loops of 3 edges, 96 member requests in 96 cycles, 1000 ingress
+flits per 1000 cycles for one- and two-member groups and no idle member request cycle.
+
+Against T20 the functional setup is 6.1 ps higher at SS and 1.4 and 12.0 ps lower at TT and
+FF, and the hold 1.9 ps lower at SS and 0.5 and 2.0 ps higher at TT and FF. Against T14 the
+hold is 4.6 ps lower at SS and 0.1 ps lower at TT: the condition that a new layout be nowhere
+worse than T14 is missed by those two figures, and that is listed. T21 replaces T20 in the
+flow because it carries the mended RTL and its whole run passes.
