@@ -8,11 +8,11 @@ the chip around the block must provide and what it receives. The ports, flits an
 protocols are specified in Opotiki-AMU interface, and the floorplan and clocking in
 Opotiki-AMU plan.
 
-Release 1.1 is the hand-off that ``make signoff`` writes at commit db24394 (sign-off runs S16
-and S17 on layouts P4 and T20, whose figures equal those of S11 and S15 quoted below). Both
-levels are signed off. It replaces release 1.0 (commit dc8ac01, layouts P4 and T19), whose top
-was not signed off; the two tops differ only in three M6 supply pairs across each row of
-partitions and in the placement and routing that followed from them.
+The figures below are of layouts P4 and T21, which pass their whole sign-off runs S19 and
+S20. ``make handoff`` writes their hand-off. Release 1.1 (commit db24394, layouts P4 and T20)
+is the last declared release; its top has the earlier expander and completion arbiter, whose
+member request and completion credit loops take n+4 edges, and times ``scan_en`` and
+``test_mode`` in no mode.
 
 Clocks and resets
 -----------------
@@ -31,16 +31,16 @@ Clocks and resets
 - The ring controller and every unit on the ring share ``rst_ring_n``.
 
 The clocks enter at the top's north edge, ``clk_core`` at its centre. Their insertion in
-the routed layout (T20 with P4, flat timing in release 1.1's run on sign-off runs S16 and S17,
-the mean arrival at the port registers) is:
+the routed layout (T21 with P4, flat timing on sign-off run S20's extraction, the mean
+arrival at the functional port registers) is:
 
 =========  ==========================  ==========  ==========
 clock      registers                   SS          FF
 =========  ==========================  ==========  ==========
-clk_core   top's port registers        454.2 ps    270.8 ps
-clk_core   partitions' port registers  456.0 to    284.2 to
-                                       461.9 ps    289.3 ps
-clk_ring   ring registers              107.2 ps    58.2 ps
+clk_core   top's port registers        444.0 ps    264.6 ps
+clk_core   partitions' port registers  445.3 to    275.9 to
+                                       447.7 ps    282.7 ps
+clk_ring   ring registers              108.2 ps    58.4 ps
 =========  ==========================  ==========  ==========
 
 The port budgets below count from these means, so a neighbor does not add the block's
@@ -95,19 +95,19 @@ Power and supply
 ----------------
 
 The block has one supply, VDD at 0.7 V, with VSS. Power at the typical corner with the
-testbench's workload activity is 41.5 mW for each partition (sign-off run S11) and 224.0 mW
-for the whole block, of which 199.8 mW lies in the four partitions and eight memories
-(sign-off run S15). The specification gives the drop 3% of the supply in all, of which
+testbench's workload activity is 41.4 mW for each partition (sign-off run S19) and 223.8 mW
+for the whole block, of which 199.4 mW lies in the four partitions and eight memories
+(sign-off run S20). The specification gives the drop 3% of the supply in all, of which
 1.0% is the partition's and 2.0% the top's.
 
 ============================================  ========  ========
 drop                                          VDD       VSS
 ============================================  ========  ========
-partition, sign-off run S11                   0.21%     0.21%
-top, sign-off run S15 (T20)                   1.47%     1.40%
-levels added                                  1.68%     1.61%
-top, the layout's own solution at the slow    1.44%     1.47%
-corner (T20)
+partition, sign-off run S19                   0.21%     0.21%
+top, sign-off run S20 (T21)                   1.47%     1.40%
+levels added                                  1.68%     1.60%
+top, the layout's own solution at the slow    1.32%     1.33%
+corner (T21)
 ============================================  ========  ========
 
 The sign-off figures are of the typical corner's supply with the bumps as ideal sources; the
@@ -273,7 +273,8 @@ its reference pin, and that register serves every corner.
 
 - ``LEVEL_func.sdc`` holds the functional constraints together with the mission setting
   (``scan_en`` and ``test_mode`` low), which sign-off reads as one mode.
-- ``LEVEL_shift.sdc`` holds the shift mode, with both held high.
+- ``LEVEL_shift.sdc`` holds the shift mode, with both timed as inputs at 40% of the shift
+  period.
 
 ``write_sdc`` keeps no comments, so the written reasons for the exceptions stand only in the
 committed constraints. Each written file was read in a fresh session on layouts P3 and T15g

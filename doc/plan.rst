@@ -300,9 +300,8 @@ The top must meet the complement, register to partition pin within 706 ps less i
 for inputs and pin to register within 435 ps for outputs. ``rst_core_n`` is the top's
 synchronous reset from its second reset flip-flop and is timed as a registered input, so
 the partition's reset tree to its 13,208 flip-flops must fit in the 435 ps inside. A local
-retiming flip-flop would relieve it. Flat timing across the two levels passes with +135.4 ps
-of setup at SS and +8.2 ps of hold at FF (``make flat-timing`` in release 1.1's run, on P4
-and T20).
+retiming flip-flop would relieve it. Flat timing across the two levels passes with +133.0 ps
+of setup at SS and +10.2 ps of hold at FF (``make flat-timing`` on P4 and T21).
 
 Latencies
 ~~~~~~~~~
@@ -737,16 +736,20 @@ member requests per 1000 cycles           1000                                  
 responses per 1000 cycles, burst          4000                                            bench burst, f0822f5
 responses per 1000 cycles, spread         3200                                            bench burst, f0822f5
 responses per 1000 cycles, interleaved    506, slowest partition                          bench burst, fc89ca9
-clock at the top's registers              457.0 ps at SS, 272.3 ps at FF, skew 35.3 ps    S15
-clock skew, partition                     8.6 ps                                          S11
-clock pin slew at TT                      30.7 ps partition, 32.8 ps top                  S11, S15
-setup with real clocks (SS)               +143.6 ps partition, +138.3 ps top              S11, S15
-hold with real clocks                     partition +40.7 ps SS, +12.7 ps FF; top         S11, S15
-                                          +28.5 ps SS, +8.2 ps FF
-routing and DRC                           no overflow, 0 DRC violations at both levels    P4, T20, S11, S15
-antennas                                  sign-off's antenna group not applicable         S11, S15
-power at TT, bench activity               41.5 mW partition, 224.0 mW whole block         S11, S15
-static IR drop, VDD and VSS               partition 0.21% and 0.21%, top 1.47% and 1.40%  S11, S15
+credit loops, member request and          3 edges with n = 0; 96 member requests in 96    bench backpressure,
+completion                                cycles with 5 credits and n = 2                 S20
+ingress flits per 1000 cycles, groups of  1000, no idle member request cycle between      bench backpressure,
+one and two members                       two-member atomics                              S20
+clock at the top's registers              446.3 ps at SS, 266.4 ps at FF, skew 32.7 ps    S20
+clock skew, partition                     8.6 ps                                          S19
+clock pin slew at TT                      30.7 ps partition, 37.9 ps top                  S19, S20
+setup with real clocks (SS)               +143.6 ps partition, +144.4 ps top              S19, S20
+hold with real clocks                     partition +40.7 ps SS, +12.7 ps FF; top         S19, S20
+                                          +26.6 ps SS, +10.2 ps FF
+routing and DRC                           no overflow, 0 DRC violations at both levels    P4, T21, S19, S20
+antennas                                  sign-off's antenna group not applicable         S19, S20
+power at TT, bench activity               41.4 mW partition, 223.8 mW whole block         S19, S20
+static IR drop, VDD and VSS               partition 0.21% and 0.21%, top 1.47% and 1.40%  S19, S20
 ========================================  ==============================================  ====================
 
 Not yet measured:
