@@ -133,8 +133,9 @@ Outline
 -------
 
 The block's die is 332.8 um wide and 530.0 um tall, and each partition's die is 143.7 um
-by 143.9 um (runs P05 and P06, unchanged through routing in runs P3 and T11). The RTL is
-frozen at commit ``f0822f5``, and the outline with it.
+by 143.9 um (runs P05 and P06, unchanged through routing in runs P4 and T21). The outline
+was fixed at the RTL freeze (commit ``f0822f5``) and has not changed since; the hand-off
+netlists carry the RTL of commit ``ec47fd6``.
 
 Ports and timing
 ----------------

@@ -499,8 +499,8 @@ with the partition outlines counted as macros at the top. Each flip-flop is coun
 area of its scan twin, because scan flip-flops are swapped in after the floorplan. The
 plan estimate used 0.3645 um2 for a scan flip-flop (``SDFHx1``), 0.09 um2 for the mean of
 other cells, 702.24 um2 for a 256x64, 375.06 um2 for a 256x34 and 351.12 um2 for a 256x32.
-The outline below is derived from the synthesized netlists at commit 86e36e8 and is fixed
-with the RTL, which is frozen at commit ``f0822f5``.
+The outline below is derived from the synthesized netlists at commit 86e36e8. It was fixed
+at the RTL freeze (commit ``f0822f5``) and has not changed since.
 
 =================================  ================  =========================  =====
 quantity                           plan estimate     measured or derived        run
