@@ -204,6 +204,14 @@
     ingress_queue.push_back(operand);
   endtask
 
+  // An atomic whose context is given, for cases that choose the context bits
+  task automatic send_context(logic [3:0] opcode, logic [2:0] format, logic [11:0] group, logic [47:0] address,
+                              logic [15:0] context_id);
+    if (model.by_context.exists(context_id)) fail($sformatf("case chose context %h while it is outstanding", context_id));
+    ingress_queue.push_back(make_header(opcode, format, group, address, context_id));
+    ingress_queue.push_back(random_value());
+  endtask
+
   task automatic send_atomic(logic [3:0] opcode, logic [2:0] format, logic [11:0] group, logic [47:0] address,
                              output logic [15:0] context_id);
     send_operand(opcode, format, group, address, random_value(), context_id);

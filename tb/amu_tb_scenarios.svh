@@ -1332,6 +1332,108 @@
     release_all_held();
     drain();
     empty_group_then_line();
+    drain();
+    context_bits();
+  endtask
+
+  // CONTEXT BITS
+  // Each completion source carries every bit of the 16-bit context as a one and as a zero:
+  // each of the four partitions, the ingress error and the empty group. Round r holds bit
+  // r % 16 at one (walking one) in its first sixteen rounds and at zero (walking zero) in the
+  // rest. Four single-member atomics open one tag index in all four partitions at once, as
+  // in the context entry case, with contexts that differ only in two bits away from the
+  // round's bit; a malformed and an empty-group atomic follow with the round's pattern. A
+  // completion is matched to its atomic by the whole context, so a lost or moved bit shows
+  // as a completion for a context with none outstanding.
+  function automatic logic [15:0] context_pattern(int round, int variant);
+    logic [15:0] pattern;
+    int bit_index;
+    bit_index = round % 16;
+    pattern = 16'h0001 << bit_index;
+    if (round >= 16) pattern = ~pattern;
+    return pattern ^ (16'(variant) << (bit_index < 8 ? 8 : 0));
+  endfunction
+
+  task automatic context_bits();
+    amu_model_pkg::atomic_c batch[$];
+    amu_model_pkg::atomic_c atomic;
+    logic [47:0] addresses[$];
+    logic [47:0] lines[$];
+    logic [7:0] sets [2];
+    logic [15:0] contexts[$];
+    bit seen [6][16][2];
+    int index;
+    int order;
+    for (int round = 0; round < 32; round++) begin
+      // the partitions
+      index = pick(0, TAGS_PER_BANK - 1);
+      order = pick(0, 1);
+      addresses.delete();
+      if (WAYS_USED == 2) begin
+        sets[0] = {index[6:1], order[0], index[0]};
+        sets[1] = sets[0] ^ 8'd2;
+        for (int i = 0; i < 2; i++) begin
+          lines_in_set(sets[i], 2, lines);
+          addresses = {addresses, lines};
+        end
+      end else begin
+        lines_in_set(index[7:0], 4, addresses);
+      end
+      hold_responses = 1;
+      contexts.delete();
+      batch.delete();
+      for (int i = 0; i < 4; i++) begin
+        contexts.push_back(context_pattern(round, i));
+        send_context(pick(0, 2), pick(0, 4), GROUP_1, addresses[i], contexts[i]);
+      end
+      foreach (contexts[i]) begin
+        wait_allocated(contexts[i], atomic);
+        if (atomic == null) break;
+        batch.push_back(atomic);
+      end
+      foreach (batch[i]) wait_expanded(batch[i]);
+      hold_responses = 0;
+      foreach (batch[i]) release_held(batch[i], pick(0, 3));
+      wait_batch(batch);
+      foreach (batch[i]) begin
+        if (batch[i].completed) begin
+          for (int b = 0; b < 16; b++) seen[batch[i].tag / 256][b][batch[i].context_id[b]] = 1;
+        end
+      end
+
+      // the ingress error and the empty group
+      contexts.delete();
+      contexts.push_back(context_pattern(round, 1));
+      contexts.push_back(context_pattern(round, 2));
+      send_context(pick(3, 15), pick(0, 4), GROUP_3, random_address(), contexts[0]);
+      send_context(pick(0, 2), pick(0, 4), 250, random_address(), contexts[1]);
+      for (int source = 4; source < 6; source++) begin
+        int waited;
+        waited = 0;
+        while (!model.by_context.exists(contexts[source - 4]) && waited < 400) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (!model.by_context.exists(contexts[source - 4])) begin
+          fail($sformatf("context bits: context %h never seen at the ingress", contexts[source - 4]));
+          continue;
+        end
+        atomic = model.by_context[contexts[source - 4]];
+        wait_completed(atomic);
+        if (atomic.completed) begin
+          for (int b = 0; b < 16; b++) seen[source][b][atomic.context_id[b]] = 1;
+        end
+      end
+      drain();
+    end
+    for (int source = 0; source < 6; source++) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int value = 0; value < 2; value++) begin
+          if (!seen[source][b][value]) fail($sformatf("context bits: source %0d never completed with context bit %0d at %0d",
+                                                      source, b, value));
+        end
+      end
+    end
   endtask
 
   // An atomic right behind an empty-group atomic on its line (or a chain of two empty
