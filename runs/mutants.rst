@@ -43,3 +43,25 @@ scratch copy ("row 115 of partition 1 written 4 edges after the completion"). Th
 the end of the ``hazard`` run, so the bench keeps twelve runs (the sign-off limit); the four
 caught mutants were seen to fail that combined run. The mutant figures of a new draw with this
 bench have not been measured by a whole run yet.
+
+Context bits
+------------
+
+A one-line fault outside the sign-off draws passed every run at commit ``9010f80``:
+``amu_complete.sv:136`` with the partition's context slice narrowed to 15 bits
+(``part_context[16 * part +: 15]``), so that the completion link carried bit 15 of a
+partition's requester context as zero. The bench counted its contexts up from 0 and no run
+reached 0x8000, so bit 15 was never one at any source.
+
+The ``malformed`` run now ends with a context bits case: 32 rounds, the first sixteen a
+walking one and the rest a walking zero over the 16 context bits, each round four
+single-member atomics open in all four partitions at once, then a malformed and an
+empty-group atomic with the round's pattern. The case fails if any of the six completion
+sources (four partitions, ingress error, empty group) never completed with some context bit
+at one or at zero. The fault was applied by hand to a scratch copy of the RTL and the bench
+built from that copy with the bench's own Verilator command: the ``malformed`` run fails
+("completion for context 0003, which has none outstanding", then "context 8000 never
+completed"), and the other eleven runs still pass with it. Without the fault every run
+passes. The case's own bit check was seen to fail once, when it indexed the partition by
+tags per partition instead of the tag's partition field. The mutant figures of a new draw
+with this bench have not been measured by a whole run.

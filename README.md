@@ -120,7 +120,11 @@ Open:
 - Of the nine mutants that S5 and S6 left alive, four are caught by new tests and five are
   not: four look equivalent or unreachable, one is not proved either way
   ([runs/mutants.rst](runs/mutants.rst)). S19 and S20 caught 28 of 30 and 19 of 20 in the
-  partition, 96.7% and 95.0% at the top.
+  partition, 96.7% and 95.0% at the top. A one-line fault outside those draws, the top's
+  completion arbiter dropping bit 15 of a partition's context, passed every run at `9010f80`
+  because the bench's contexts never set bit 15; the `malformed` run now carries every
+  context bit at one and at zero through all six completion sources and fails with it. No
+  whole run has drawn mutants from this bench yet.
 - The top's whole run S20 reached 55.1 GB in the command's process tree, resident and
   swapped (47.2 GB resident), 13 minutes in, during its equivalence proofs; S15 had reached
   49.4 GB. `make signoff` runs both levels at four jobs, one after the other; that it completes
