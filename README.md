@@ -142,10 +142,10 @@ of its placed netlist with the RTL, the early sign-off check on both levels, and
 floorplan and macro checks, each seen to fail once on a planted fault. The steps run in two lanes
 side by side (the top's quick checks in one, the partition's layout, early and own checks and
 then its quick checks in the other), and the summary lists every step with its time. From a
-fresh clone with an empty HOME at 7370242, alone on the machine, `.ci/run` passed 11 of 11
-steps in 15 minutes: the top's quick checks took 15.3 minutes, most of it the mutant proofs
-(at 529244b, 14.6 minutes; at b0e7790, 14.7 minutes; at a291bb6, 15.3 minutes; at 7f2db46,
-15.6 minutes). The commits after 7370242 change documents and run records only. The testbench used to compile in 18 minutes, once in each lane;
+fresh clone with an empty HOME at 7bb2809, alone on the machine, `.ci/run` passed 11 of 11
+steps in 17 minutes: the top's quick checks took 17.1 minutes, most of it the mutant proofs
+(at 7370242, 15.3 minutes; at 529244b, 14.6 minutes; at b0e7790, 14.7 minutes; at a291bb6,
+15.3 minutes; at 7f2db46, 15.6 minutes). The commits after 7bb2809 change documents only. The testbench used to compile in 18 minutes, once in each lane;
 it now compiles in about a minute. Earlier trials took 27.5 minutes alone (f2f43db) and 18.8
 minutes with the partition's whole run beside it (2b501ef, process tree at most 37.0 GB).
 
